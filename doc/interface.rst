@@ -136,9 +136,9 @@ Ports
      -
      - scan chains; ``scan_out`` is 0 in the RTL, chains are stitched after placement
 
-Every output is driven straight from a flip-flop, except ``cim_data`` and
-``cim_valid``, which pass one 2:1 select controlled by ``cim_ready`` (see
-`Message queue`_).
+Every output is driven from a flip-flop, and every input goes into one. The
+message outputs alone pass one 2:1 select after their flip-flops, whose control
+is itself a flip-flop loaded from ``cim_ready`` (see `Message queue`_).
 
 Fields
 ------
@@ -415,9 +415,11 @@ Messages wait in an 8-entry queue in order. A message is dropped and counted in
 whatever ``cim_ready`` does in that cycle. A message caused by a descriptor
 accepted at edge 0 is pushed at edge 7; ``cim_valid`` is high after edge 7 if
 the queue was empty. The head is taken at an edge where ``cim_valid`` and
-``cim_ready`` are both high. ``cim_ready`` selects, within the cycle, between
-the head and the next entry on ``cim_data``, so a frame generator that holds
-ready high takes one message per cycle.
+``cim_ready`` are both high, and the next message is on ``cim_valid`` and
+``cim_data`` right after that edge. So a frame generator that holds ready high
+takes one message per cycle and never sees one twice. ``cim_ready`` reaches only
+the queue's count and a select flip-flop, never the 144-bit entry registers,
+which keeps its path within the 413 ps that its 500 ps budget leaves.
 
 Pause
 ~~~~~

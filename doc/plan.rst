@@ -1,0 +1,616 @@
+Design plan
+===========
+
+The block ``cic`` classifies the descriptors of one 800 Gb/s egress pipe for
+IEEE 802.1Qcz congestion isolation. The egress traffic manager (TM) hands it one
+descriptor a cycle, and gets each one back eight cycles later with a queue
+select, an isolated flag and a marker. A count-min sketch estimates how many
+bytes each flow has sent lately, a gradient monitor follows the depth of the 64
+lossless queues, and a four-way table holds the flows that have been moved to
+the isolation queue of their port. When a congested, rising queue carries a
+flow whose estimate exceeds its share, the flow is isolated, its first isolated
+descriptor carries the marker, and a congestion isolation message goes to the
+frame generator. The block also drives XOFF/XON for the isolation priority of
+the 16 ports. The chip has sixteen copies, one per pipe.
+
+It is one flat hardened block in ASAP7, clocked at 1.0625 GHz (941 ps) at SS,
+0.63 V, 100 C, with about 50,000 standard cells and 11 SRAM macros. A
+neighbour's 576-bit ingress-to-buffer bus crosses it from west to east through
+two register stages. Everything visible at the ports and registers is fixed in
+the *Interface specification*, which wins over this plan where the two differ.
+This plan covers how the block is built: its units, pipeline, memories, clocks,
+resets, scan, floorplan, power grid and timing budgets, and the production ECO
+that is designed in from the start.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Contents
+   * - ``cic_hash``
+     - four H3 hashes of the 128-bit flow key (10-bit counter index per sketch
+       row), the 24-bit signature and the 8-bit table set, from fixed matrices
+   * - ``cic_sketch``
+     - ``SKETCH_ROWS`` rows (4 planned, 3 to 5 accepted) of 1,024 16-bit
+       counters, each row two 128x64 banks with its own read-modify-write
+       pipeline and forwarding, the sweep, and the minimum over the rows
+   * - ``cic_table``
+     - the 4-way, 256-set flow table in two 256x64 single-port macros, the
+       8-entry pending-write buffer, the serial write engine, the age pass,
+       retirement and the admission decision
+   * - ``cic_gradient``
+     - depth, last depth and filtered gradient of the 64 lossless queues in one
+       64x64 macro, the per-queue congested flag and share in flops, and the
+       pause state and drained flags of the 16 ports
+   * - ``cic_msg_queue``
+     - the 8-entry queue of 144-bit messages and its output registers
+   * - ``cic_desc_pipe``
+     - the eight descriptor registers, the increment and classify fields, the
+       output register with queue select and flags
+   * - ``cic_maint``
+     - the maintenance slot scheduler and the initialisation pass
+   * - ``cic_reset_ctrl``
+     - the reset synchronizers of both domains
+   * - ``cic_pass_through``
+     - the two register stages of the neighbour's bus
+   * - ``cic_ring_station``
+     - the configuration ring station in the ``ring_clk`` domain
+   * - ``cic_registers``
+     - configuration and status counters in the core domain
+   * - wrappers
+     - ``cic_sram_2p_128x64``, ``cic_sram_2p_64x64``, ``cic_sram_1p_256x64``,
+       ``cic_clock_gate`` and ``cic_sync``, which hold every macro, clock gate
+       and synchronizer cell
+
+Pipeline
+--------
+
+A descriptor accepted at edge 0 (``desc_in_valid`` and ``desc_in_ready`` both
+high) is in the input register after that edge. Six stages follow, and the
+output register loads at edge 7. That makes eight registers in series, so the
+TM samples ``desc_out_valid`` at edge 8, which is the slot its enqueue pipeline
+reserves. Nothing stalls after acceptance, so order is kept and the latency is
+exactly 8 for every descriptor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 36 36 20
+
+   * - Cycle
+     - Sketch (each row)
+     - Table
+     - Other
+   * - 1
+     - hashes: four 10-bit indices, signature, set
+     -
+     - congested flag and share of the queue read from flops (64:1)
+   * - 2
+     - read address to the row's bank (index bit 2 picks the bank, bits 9:3
+       the word, bits 1:0 the lane), and match flags against the three ops
+       ahead
+     - set address to both table macros
+     -
+   * - 3
+     - read data registered
+     - read data registered (4 ways)
+     -
+   * - 4
+     - select the forwarded or read word, add the length in counter units,
+       saturate, register (the one-cycle loop)
+     - compare signature and queue of 4 ways and of the pending-write buffer
+     -
+   * - 5
+     - write back (masked lane), and the minimum over the rows gives the
+       estimate
+     - compare with the write decided two descriptors ahead
+     -
+   * - 6
+     -
+     - compare with the write decided one descriptor ahead (the second
+       one-cycle loop), then decide the outcome (admission and a free way on a
+       miss, hold-off expiry on a hit), and the write enters the pending-write
+       buffer
+     -
+   * - 7
+     -
+     -
+     - output register (queue select, isolated, marker), and the message is
+       pushed
+
+Two paths cannot be pipelined away. In the sketch, a read at edge k sees only
+writes sampled at edge k-1 or earlier, so each bank forwards over distances 1
+to 3. The address compares are made a cycle early, so the distance-1 loop holds
+a 4:1 select, the 16-bit add and the saturation. In the table, a descriptor of
+the same flow directly behind an insert must see it, so the cycle-6 decision
+compares against the write decided one cycle before. The rules for what a
+lookup sees are in the specification's Admission, Flow table and Pending-write
+buffer sections.
+
+Maintenance slots
+-----------------
+
+The table macros are single-port and every lookup uses both of them, so table
+writes need cycles without a descriptor. The block takes them by holding
+``desc_in_ready`` low for one cycle, at most once in 64 cycles and only while
+work is waiting. In a slot the table engine makes one access to each macro and
+the sweep halves one word in both banks of every row.
+
+Throughput is therefore at least 63/64, or 984 descriptors per 1,000 cycles.
+Line rate needs less. A 76-byte frame takes 76 + 20 = 96 bytes, or 768 bits, on
+the wire, so 800 Gb/s carries 800 G / 768 = 1.0417 G frames/s. At 1.0625 GHz
+that is 1.0417 / 1.0625 = 0.9804, or 980.4 per 1,000 cycles. The bench goal is
+981.
+
+The passes are slow but need nothing faster:
+
+- A sweep pass visits the 128 words of a bank in 128 slots. Each slot halves 4
+  counters in each of the two banks of a row, so 128 x 8 = 1,024 counters a row.
+  A pass takes at least 128 x 64 = 8,192 cycles (7.7 us), well inside the reset
+  value of ``SWEEP_PERIOD`` (1,048,576 cycles, 0.99 ms).
+- An age pass takes two slots per set (read, then write of both macros), so 512
+  slots and at least 512 x 64 = 32,768 cycles (30.8 us) per tick. The reset
+  value of ``AGE_PERIOD`` is 131,072 cycles (123 us), so a hold-off of two to
+  three ticks lasts 247 to 370 us.
+- Every table write costs two slots (read, then write of the 64-bit word that
+  holds the way pair), so the engine drains at most one write per 128 cycles.
+  The 8-entry buffer absorbs bursts. Beyond that, inserts are refused and
+  expired hits are deferred, as the specification states.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 10 18 32
+
+   * - Instance
+     - Macro
+     - Count
+     - Size (um)
+     - Ports used
+   * - sketch banks
+     - ``fakeregfile_128x64``
+     - 8
+     - 8.36 x 33.6
+     - read port for lookups and sweep, write port with lane mask
+   * - gradient store
+     - ``fakeregfile_64x64``
+     - 1
+     - 8.36 x 28.0
+     - read and write ports
+   * - flow table
+     - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.0
+     - single port, no write mask
+
+The macros take 8 x 280.9 + 234.1 + 2 x 702.2 = 3,885.7 um². All their pins are
+on M4 along one long edge, and they block M1 to M4 only, so M5 to M7 pass over
+them. Each sits behind a wrapper with a simulation model of our own, because the
+kit's models are wrong or empty. A read and a write of one address at one edge
+return the old data.
+
+The kit gives only one timing view per macro: 218 ps from clock to read data,
+and 50 ps of setup and hold on every input, at every corner. Slack at the macro
+pins is therefore an estimate, and the macros carry a 10% derate in the
+constraints. After a core reset an initialisation pass of 256 cycles writes
+zeros into the table, the counters and the gradient store, and the ports stay
+closed until it ends.
+
+Clocks
+------
+
+``clk`` (941 ps) and ``ring_clk`` (4.0 ns) are asynchronous to each other. The
+core tree is built from the ``clk`` pin at the centre of the north edge, in
+LVT, the flavour that the flops use. Clock gates are ICG cells behind
+``cic_clock_gate`` with ``scan_en`` on their test enable. They gate the
+descriptor stages, the message entries and the register groups. Each gate's
+enable is the functional enable OR the domain's synchronized reset, so that
+gated flops see their reset.
+
+The macros' clock pins hang on a short branch of their own that arrives 80 to
+160 ps before the registers' mean at SS, and at least 40 ps before it at FF.
+The two bounds come from the buffers' corner ratio. A BUFx12f driving 15 fF
+takes 27.0 ps at SS and 14.6 ps at FF in LVT, a ratio of 1.85 (1.7 in SLVT and
+2.05 in RVT, from the kit's Liberty). So an 80 ps advance at SS is still
+80 / 1.85 = 43 ps at FF.
+
+The advance removes most of the hold repair at the macro pins. Every macro input
+needs 50 ps of hold, and the fastest scan flop (SDFHx1, LVT) gives its output
+28 ps after the clock at FF, or 26.6 ps with the 5% early derate. With the
+clocks aligned, each pin would be 50 + 5 - 26.6 = 28.4 ps short, which takes
+two HB1xp67 (16 ps each at FF) per pin. There are 1,442 macro data and control
+inputs (8 x 144 + 142 + 2 x 74), so that is about 2,900 buffers and 170 um². An
+advance of 40 ps lowers the requirement to 15 ps, which a bare flop meets with
+11.6 ps to spare, and still with 6.6 ps at the production hold uncertainty of
+10 ps. The advance costs little on the setup side: a path from a flop to a macro
+keeps 941 - 160 - 50 - 28 = 703 ps for clock-to-output and wire, and these
+paths are one register and a wire. The read paths gain the advance. All of these
+figures rest on the macros' typical-only view and are estimates.
+
+The base tree is built to 90 ps of slew at SS, the production limit, because
+the ECO may not touch it.
+
+Resets and crossings
+--------------------
+
+Both resets are asynchronous at their pins, active low, and pass three
+flip-flops in their own domain (``cic_sync`` and a third stage). In the core,
+the second stage clears ``desc_in_ready`` and ``depth_ready``, and the third
+resets the control state one edge later. Taking ready from the second stage
+keeps it off the metastable first stage, and no transfer is accepted at or
+after the edge at which the reset acts. Control state (valid bits, pointers,
+state machines, counters, configuration) is reset synchronously from the last
+stage, and datapath registers are not reset. Every flop can then be a scan
+flop, since the kit has no scan flop with an asynchronous reset.
+
+What each reset does alone, its minimum length (8 cycles of its own clock) and
+the rule that the TM keeps enqueue stopped until the pipe's isolation queues
+have drained before a core reset alone are in the specification's Resets
+section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Crossing
+     - From
+     - To
+     - Scheme
+   * - ``rst_n``, ``ring_rst_n``
+     - pin
+     - own domain
+     - three-flop synchronizer
+   * - ring access request
+     - ``ring_clk``
+     - ``clk``
+     - four-phase handshake through ``cic_sync``, access fields held stable
+       until the acknowledge returns
+   * - acknowledge, read data, status
+     - ``clk``
+     - ``ring_clk``
+     - acknowledge through ``cic_sync``, data held stable while it is high
+   * - core ready
+     - ``clk``
+     - ``ring_clk``
+     - level through ``cic_sync``
+
+Every crossing and both reset inputs are bounded by ``set_max_delay`` of one
+core period (941 ps) with ``-ignore_clock_latency``, and ``set_false_path
+-hold``.
+
+Scan
+----
+
+Flops are swapped to SDFH scan flops after synthesis (DFFHQx4 is kept out,
+since it has no scan twin), and 16 chains are stitched by location after
+placement. The chains invert through QN. Chain 15 holds only the ring domain's
+flops, so no shift path crosses between the two clocks, and no chain ends on a
+synchronizer's first stage. Shift runs at 100 MHz on both clock pins with
+``scan_en`` high, and capture is timed by the functional constraints.
+
+The size estimate below has about 9,200 flops. The ring station holds about
+300 of them (three words of 33 bits in the forwarding delay, the request and
+response frames, the handshake), which go to chain 15. The other 8,900 or so
+share chains 0 to 14, about 590 each, so one load takes 590 x 10 ns = 5.9 us.
+The counts are measured when the chains are stitched.
+
+Size and outline
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Unit
+     - Cells
+     - Flops
+   * - pass-through, with repeaters
+     - 1,800
+     - 1,152
+   * - descriptor stages
+     - 2,300
+     - 1,408
+   * - hashes
+     - 6,000
+     - 72
+   * - sketch, 4 rows
+     - 6,000
+     - 2,400
+   * - table, pending writes and engine
+     - 3,500
+     - 600
+   * - gradient monitor
+     - 4,500
+     - 1,400
+   * - message queue, pause
+     - 2,500
+     - 1,200
+   * - ring, registers, counters
+     - 3,500
+     - 1,000
+   * - reset gates on control state
+     - 1,500
+     -
+   * - synthesis buffers, tree, repair
+     - 8,000
+     -
+   * - total
+     - about 39,600
+     - about 9,200
+
+The 9,200 scan flops (SDFHx1, 0.3645 um²) take 3,353 um². The other 30,400
+cells, at 0.13 um² for an average cell (a NAND2x1 is 0.087, an AOI22x1 0.146,
+an XOR2xp5 0.131), take 3,952 um². With the 3,886 um² of macros that is 11,191
+um², and at 53% utilization the core needs 11,191 / 0.53 = 21,115 um². At
+1.6:1 the height is sqrt(21,115 / 1.6) = 114.9 um and the width 183.8 um.
+
+Rounded up to whole rows (0.27 um) and sites (0.054 um), the core is 426 rows,
+or 115.02 um, by 3,408 sites, or 184.032 um. The width is also a whole number
+of M3 and M5 tracks. Utilization comes to 11,191 / 21,167 = 52.9%, and the
+taps add about half a percent. The outline is fixed from the measured cell area
+at the first full synthesis, which also sets ``SKETCH_ROWS`` to come nearest
+50,000 cells, and this section will be updated then. From then on the floorplan
+script computes it the same way, from the synthesized cell area with 15% added
+for the tree, repeaters and repair, and rounds the height to pairs of rows.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+                           north: desc_in, depth, clk, rst_n
+     +----+----------------------------------------------------------+----+
+     |    | [grad]  input regs, hashes, gradient    [T0]  cmp  [T1]  |    |
+     |    |----------------------------------------------------------|    |
+     | P1 | [S0a] r0 [S0b][S1a] r1 [S1b][S2a] r2 [S2b][S3a] r3 [S3b] | P2 |
+     |    |----------------------------------------------------------|    |
+     |    | minimum, admission, output regs, message queue, pause    |    |
+     +----+----------------------------------------------------------+----+
+                        south: desc_out, cim, pause, scan
+     west: pass_in, ring in                          east: pass_out, ring out
+
+Descriptors flow north to south. They enter at the north edge, are hashed and
+read the gradient state in the north strip, pass through the sketch band in the
+middle, and leave from the output register at the south edge.
+
+The macro band
+~~~~~~~~~~~~~~
+
+The eight sketch banks form one band across the middle. The two banks of a row
+face each other across a channel of 18 um that holds that row's pipeline. The
+west bank of each pair is mirrored, so that both pin edges face the channel.
+Neighbouring pairs stand back to back with their pinless edges abutted.
+
+- One pair is 8.36 + 18 + 8.36 = 34.72 um wide, and four are 138.88 um. With
+  2 um halos at the band's ends the band is 142.88 um wide.
+- That leaves (184.03 - 142.88) / 2 = 20.58 um on each side for the
+  pass-through stages.
+- A channel holds 18 x 33.6 = 604.8 um², so a row's pipeline (about 300 um²
+  of cells) fills it to 50%, close to the block's 53%. If the pin edges keep
+  2 um halos too, 14 x 33.6 = 470 um² remains, and the fill is 64%.
+
+The table macros stand flush with the north edge in the east, facing each other
+across their compare logic, and the gradient RAM stands flush with the north
+edge in the west, by the depth-update pins. The table pair is 2 x 16.72 + 20 =
+53.4 um wide with its compare channel. The table macros are 42 um tall, and we
+keep 10 um of rows between them and the band, so the band cannot sit at the
+centre of a 115 um core (40.7 um up). It moves south until its top is
+115.02 - 42 - 10 = 63.0 um up, so its banks stand about 29 to 63 um above the
+south edge, and the south strip is about 29 um tall. A fifth sketch row, if
+synthesis calls for one, goes between the gradient RAM and the table pair in
+the north strip. Channels narrower than 14 um get their taps from our own
+script, since the stock tap placement leaves gaps there.
+
+Pass-through
+~~~~~~~~~~~~
+
+Bit i of ``pass_in`` and ``pass_out`` has the same y on both edges, so every
+wire runs straight. Stage 1 sits on the inner side of the west strip and stage
+2 on the inner side of the east strip, so the flight between them is the band's
+width, about 143 um, on M6.
+
+- On M6 (11.86 ohm/um and 0.176 fF/um, the platform's figures) 143 um is
+  1.70 kOhm and 25.2 fF, an RC of 43 ps.
+- Driven by the stage-1 flop alone, the far end sees 406 ps of slew at SS,
+  because SDFHx1's QN is weak. A repeater half-way would still leave 208 ps on
+  the first half, and a third of the bits cross the band, where there are no
+  rows.
+- So each bit gets one repeater, a BUFx12f right after the stage-1 flop. It
+  gives 74 ps of slew at the far end at SS and 60 ps at FF, which meets the
+  production limit of 90 ps with 16 ps to spare. The data arrive 147 ps after
+  the clock, far inside the cycle.
+- The wire's own RC sets the floor. At 160 um even a BUFx16f gives 83 ps, so
+  the stages must stay at the band's edges.
+
+These figures come from OpenSTA on the kit's RVT Liberty with the wire as a
+distributed RC line. Each strip is 20.58 x 115.02 = 2,367 um². The west one
+holds stage 1 and the 576 repeaters (210 + 151 um²), and the east one stage 2
+(210 um²).
+
+The bits are spread over the whole height, 576 of the 1,797 M6 tracks (32%).
+Over the band's 33.6 um (525 tracks) that is 168 bits. The four-way minimum
+gathers 64 more bits horizontally across the band on the same layers, so in
+the worst case 232 of 525 tracks (44%) are taken there. M4 is blocked over the
+macros, and M8 carries power, so M6 is the only horizontal layer left over the
+band.
+
+Outside the band the supply stacks stand on every rail under each M9 strap,
+and their landings on M6 block the track at each rail's height. Rails come
+every 0.27 um and M6 tracks every 0.064 um, so about one M6 track in four
+cannot carry a straight wire across the block, against the pass-through's
+32%. It fits, with little to spare, and we check the M6 use in the
+global-route congestion map at the first placement.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 10 30
+
+   * - Edge
+     - Ports
+     - Pins
+     - Room
+   * - north
+     - ``desc_in_*``, ``depth_*``, with ``clk`` and ``rst_n`` at the centre
+     - 246
+     - 0.75 um each, 15 M5 tracks
+   * - south
+     - ``desc_out_*``, ``cim_*``, ``pause_xoff``, ``scan_*``
+     - 380
+     - 0.48 um each, 10 M5 tracks
+   * - west
+     - ``pass_in``, ``ring_in_*``, ``ring_clk``, ``ring_rst_n``
+     - 611
+     - 0.188 um each, 3.9 M4 tracks
+   * - east
+     - ``pass_out``, ``ring_out_*``
+     - 609
+     - 0.189 um each, 3.9 M4 tracks
+
+The side edges are the tight ones. The west pins are spread evenly over the
+whole height, one every 0.188 um on the nearest M4 track, so neighbours stand
+three or four tracks apart. The pass-through comes first and the ring above
+it, and bit i of ``pass_out`` takes the same slot on the east edge as bit i of
+``pass_in`` on the west. On the north edge the depth-update pins lie west of
+the clock pins, by the gradient RAM, and the descriptor pins east of them.
+Signals route on M1 to M7 only.
+
+Power grid
+----------
+
+Supply straps are on M8 (horizontal) and M9 (vertical) only, 1.2 um wide, with
+one strap of each net every 6.48 um (24 rows) and VDD and VSS 3.24 um apart,
+so each net has 18.5% of each layer. The pitch is shorter than a sketch bank
+is wide (8.36 um), so straps of both nets cross every macro. Single-column via
+stacks run from M9 down to the M2 and M1 rails and to the macros' M4 supply
+pins.
+
+The grid is fed from bumps on a 40 um pitch over the block, VDD and VSS
+alternating, each modelled as a 16 um pad of source points on the top straps.
+Each bump then serves 2 x 40 x 40 = 3,200 um².
+
+The static drop is estimated for 50 mW in the block, of which the 11 macros
+take 2 mW each, at the typical corner (0.70 V), against 3% per rail, or 21 mV.
+
+- The block draws 50 / 0.70 = 71 mA, or 3.4 uA/um² over 21,167 um², so each
+  bump carries about 10.8 mA.
+- Taking 0.4 ohm per square for M8 and M9, as sign-off does, the straps act as
+  a sheet of 0.4 x 6.48 / 1.2 = 2.16 ohm per square in each direction. A bump
+  with an area-equivalent radius of 31.9 um, fed from a pad of radius 9.0 um,
+  drops 10.8 mA x 2.16 / 2π x (ln(31.9 / 9.0) - 0.5) = 2.8 mV in the middle
+  of the block.
+- A resistor-mesh solution of the straps, with the macros' 2 mW at their own
+  places and the bump grid shifted in 10 um steps against the block, gives 4.9
+  to 5.7 mV. The edges, where part of a bump's pad falls outside, are the
+  worst.
+- A VDD rail carries the current of two half rows, 1.8 uA/um. Fed every
+  6.48 um, its M1 and M2 (27.9 ohm/um together) drop 0.3 mV. A stack of single
+  cuts from M9 to M2 (81 ohm) carrying 11.8 uA adds 1.0 mV.
+
+That gives at most 6.9 mV, or 1.0% of 0.70 V, against 3%. If the cells alone
+take 50 mW (72 mW with the macros), the estimate is 10.3 mV, or 1.5%. The power
+and the drop are measured at sign-off.
+
+Timing budgets
+--------------
+
+The design is one flat level, so there is no hierarchy to time flat. Sign-off
+reads the whole layout at once. Every input goes straight into a flop and every
+output comes from a flop, except ``cim_valid`` and ``cim_data``, which pass one
+2:1 select after their flops. So each port budget is a flop-to-pin path.
+Port delays count from the mean clock arrival at the registers, and every input
+is driven by BUFx2_ASAP7_75t_R in the constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 18 32
+
+   * - Ports
+     - Delay outside
+     - Load
+     - Left inside at SS
+   * - ``desc_in_*``, ``depth_*`` (inputs)
+     - 380 ps
+     -
+     - 941 - 380 - 28 = 533 ps
+   * - ``desc_in_ready``, ``depth_ready``, ``desc_out_*``
+     - 420 ps
+     - 5 fF
+     - 941 - 420 - 28 = 493 ps
+   * - ``cim_*``, ``pause_xoff``
+     - 500 ps
+     - 10 fF
+     - 941 - 500 - 28 = 413 ps
+   * - ``pass_in``, ``pass_out``
+     - 470 ps
+     - 5 fF
+     - 941 - 470 - 28 = 443 ps
+   * - ``ring_in_*``, ``ring_out_*``
+     - 40% of 4 ns
+     - 5 fF
+     - 4,000 - 1,600 - 28 = 2,372 ps
+   * - every port, shift mode
+     - 40% of 10 ns
+     - 5 fF
+     - 10,000 - 4,000 - 28 = 5,972 ps
+
+The 28 ps is the setup uncertainty. A flop's clock-to-output and a short wire
+take well under 100 ps at SS, so every budget has room.
+
+``cim_ready`` is the one input that must act in its own cycle. With two
+messages queued and ready high on two edges, a registered ready would show the
+first message twice. So the port is driven from the first two queue entries
+through one 2:1 select whose control is a flop. At an edge where ``cim_valid``
+and ``cim_ready`` are both high, that flop switches the port to the next entry
+at once, and the entries shift down one at the following edge. ``cim_ready``
+itself reaches only the queue's count and the select flop, a few gates inside
+its 413 ps. On the output side the select flop fans out to 145 selects. A
+two-level buffer tree and the select take about 115 ps at SS in our estimate
+(LVT, wires lumped), which with the flop's clock-to-output stays well inside
+the 413 ps that ``cim_data`` has. A select driven by the pin itself would not
+work, because ``cim_ready`` to ``cim_data`` would then cross the block in one
+cycle, and the two 500 ps budgets add up to more than the 941 ps period.
+
+Inside the block, the two one-cycle loops (the sketch add and the table's
+insert-to-lookup compare) are the paths that no further register can cut, so
+they are the first we read in every timing report.
+
+Production ECO
+--------------
+
+After first-lot correlation the production stepping raises hold uncertainty
+from 5 to 10 ps and cuts the maximum transition from 120 to 90 ps. Both
+revisions are delivered, and the production one is an ECO on the routed base
+database that may change at most 3% of the instances (about 1,500 of 50,000),
+leaves the tree, macros and flops where they are, stays logically equivalent,
+keeps setup met and keeps hold buffers under 8% of the standard-cell area.
+We prepare for it in the base:
+
+- Tree slew. The base tree already meets 90 ps at SS, so the ECO has nothing
+  to do on it. Sign-off's own bar for clock pins is 60 ps at TT.
+- Data slew. The base repairs data nets with a 25% slew margin, to
+  120 x 0.75 = 90 ps, so only nets that drift in routing and extraction are
+  left for the ECO. The pass-through flight (74 ps at SS) is the tightest net
+  that we know of.
+- Hold margin. The endpoints whose base hold slack at FF lies between 0 and
+  5 ps fail at 10 ps of uncertainty. One HB1xp67 (16 ps at FF) mends any of
+  them, so each costs about one instance. We read the base's hold-slack
+  histogram and raise the base hold margin until that bin needs fewer than 2%
+  of the instances (about 1,000), which leaves 1% for slew repair. Repaired
+  endpoints pile up just above the repair target, so the margin will likely
+  end near 5 ps.
+- Hold buffers. 8% of about 7,300 um² is 584 um², about 10,000 HB1xp67 at
+  0.058 um². The early macro clock branch keeps the macro inputs out of that
+  budget, which leaves it to the short flop-to-flop paths, the pass-through and
+  the scan shift paths.
+
+The base revision's RTL and scripts stay frozen, so that make rebuilds its
+database. The ECO is a script on that database with its own sign-off
+configuration, which keeps the same limits and adds the production values.
