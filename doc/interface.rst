@@ -385,6 +385,12 @@ frames can still be queued. For each port p the block keeps a flag
   at least ``RETIRE_DELAY`` cycles after the last isolated descriptor of port p
   left (``RETIRE_DELAY`` covers the TM's enqueue and depth-update latency).
 
+``drained`` is 1 after a core reset. For a descriptor accepted at edge 0 that
+leaves isolated, ``drained`` of its port clears at edge 8. For a depth update
+accepted at edge u, the flag is set at edge u + 1 if u is at least
+``RETIRE_DELAY`` edges after the port's last isolated departure (its edge 8);
+a departure at edge u + 1 wins.
+
 When the age pass finds an entry of age 1 whose port has ``drained`` set, it
 queues a retirement of that entry in the pending-write buffer (if the buffer is
 full, the entry waits for the next tick). A lookup that hits the entry before
