@@ -594,7 +594,16 @@ leave such gaps; it normally waits for each response before the next request.
 The station takes one access at a time. A request that arrives while an
 access is in progress is answered at once with status 3 and not performed.
 A request that arrives while the core is in reset or initialising, as the
-station sees it, is answered with status 1 and not performed.
+station sees it, is answered with status 1 and not performed. Such immediate
+answers take the place of the request's own two words, so they leave exactly 3
+cycles after it. The response to a performed access takes the first two free
+output cycles after the access ends.
+
+In every response the reserved bits 3:2 are 0. The data word of a read that
+was not performed is 0, and the response to a write carries the request's data
+word whatever its status. A request header for this station with no data word
+after it (an idle word follows) is consumed and gets no response. The core
+answers status 1 to a request that it sees during its initialisation.
 
 An access is carried into the core domain by a four-phase handshake, idle at
 request = acknowledge = 0. The core performs an access only on a rising
@@ -642,9 +651,13 @@ The minimum length of ``rst_n`` low is 8 ``clk`` cycles. It needs no
 Ring reset
 ~~~~~~~~~~
 
-``ring_rst_n`` passes three flip-flops in the ring domain. While it is low and
-for 3 ``ring_clk`` cycles after, ``ring_out_valid`` is low and the frames in the
-station are lost. The core keeps its configuration and never waits on the ring.
+``ring_rst_n`` passes three flip-flops in the ring domain, and the station is
+in reset from the 4th ``ring_clk`` edge after the fall (the 5th if the first
+stage resolves late) to the 4th edge after the rise (or the 5th). Counting the
+first edge after a change of the pin as the 1st, ``ring_out_valid`` is low and
+``ring_in`` is ignored in that window, and the frames in the station are lost.
+Words that are already in the station at the fall can still leave in the
+three cycles before the window opens. The core keeps its configuration and never waits on the ring.
 After a ring reset the station holds its request low until it sees the core's
 acknowledge low, and an access that was in progress is performed at most once
 and not answered. The minimum length of ``ring_rst_n`` low is 8 ``ring_clk``

@@ -93,19 +93,20 @@ package cic_pkg;
     logic [15:0] retire_delay;
   } cic_config_t;
 
-  localparam cic_config_t CONFIG_RESET = '{
-    enable: 1'b0,
-    iso_class: 2'd3,
-    unit_shift: 3'd3,
-    share_shift: 3'd2,
-    filter_shift: 4'd3,
-    congest_depth: 24'h004000,
-    gradient_min: 16'h0000,
-    xoff_depth: 24'h010000,
-    xon_depth: 24'h008000,
-    sweep_period: 32'h00100000,
-    age_period: 32'h00020000,
-    retire_delay: 16'h0400
+  // Concatenated in field order, since Icarus has no named assignment patterns
+  localparam cic_config_t CONFIG_RESET = {
+    1'b0,          // enable
+    2'd3,          // iso_class
+    3'd3,          // unit_shift
+    3'd2,          // share_shift
+    4'd3,          // filter_shift
+    24'h004000,    // congest_depth
+    16'h0000,      // gradient_min
+    24'h010000,    // xoff_depth
+    24'h008000,    // xon_depth
+    32'h00100000,  // sweep_period
+    32'h00020000,  // age_period
+    16'h0400       // retire_delay
   };
 
 endpackage
