@@ -309,7 +309,15 @@ sweep step ordered earlier (below), is in the counters that it reads.
 
 A sweep pass halves every counter (``c = c >> 1``). It starts every
 ``SWEEP_PERIOD`` cycles (0 stops it), or when the previous pass ends if that is
-later. A pass takes 128 maintenance slots. The slot at step w (0 to 127) halves
+later. A pass takes 128 maintenance slots.
+
+The period is counted as follows. A count starts at 1 after reset, and
+restarts at 1 after every cycle in which a pass comes due and after every write
+of ``SWEEP_PERIOD``. A pass comes due in a cycle in which the count equals a
+non-zero ``SWEEP_PERIOD``, and starts at the next edge, or when the running pass
+ends. Writing 0 drops a start that is waiting, but a running pass completes. A
+slot carries a sweep step whenever a pass is in progress while its bubble is in
+stage 1, so a pass can begin at a slot that table work asked for. The slot at step w (0 to 127) halves
 the counters whose index has bits 9:3 equal to w, in all rows. A sweep step
 takes effect between the descriptors accepted before and after its slot.
 

@@ -1,5 +1,5 @@
 // One sketch row: two banks (index bit 2) and the stage registers that they share.
-// A descriptor op goes to one bank; sweep and clearing ops go to both.
+// A descriptor op goes to one bank, and sweep and clearing ops go to both.
 module cic_sketch_row (
   input  logic        clk,
   input  logic        reset,

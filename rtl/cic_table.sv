@@ -1,14 +1,12 @@
-// Flow table: lookup pipeline, pending-write buffer, serial write engine and age pass
+// Flow table with its pending-write buffer, serial write engine and age pass
 //
-// Each lookup reads both table macros at edge 2 and must see every table write decided before it, so
-// the pending-write buffer overrides the read data at cycle 4, and the last decision, held in one
-// register, is applied at cycle 5 for the op two behind it and at cycle 6 for the op right behind it.
-// Slot bubbles take their place in that order as if they were descriptors: an age-pass read queues
-// retirements from its own view at its stage-6 edge, and an engine read commits or drops the retirement
-// at the head of the buffer at that edge, so a descriptor accepted before the slot can still turn the
-// retirement into a refresh. The engine copies each buffer entry into the RAM with a read and a write in
-// two slots, and the entry leaves the buffer one edge after the write, once every lookup that read the
-// RAM before the write has made its cycle-4 compare.
+// A lookup reads both macros at edge 2 and must see every table write decided before it, so the
+// pending-write buffer overrides the read data at cycle 4, and one register holding the last decision is
+// applied at cycle 5 for the op two behind it and at cycle 6 for the op right behind it. Slot bubbles are
+// ordered with the descriptors in the same way: an age-pass read queues retirements, and an engine read
+// commits or drops the retirement at the head, each at the bubble's own stage-6 edge. The engine writes
+// an entry to the RAM by a read and a write in two slots, and the entry leaves the buffer one edge after
+// the write, when every lookup that read the RAM before it has made its cycle-4 compare.
 module cic_table
   import cic_pkg::*;
 (
@@ -193,7 +191,7 @@ module cic_table
   // An age-pass read needs an empty buffer, and its write takes the next slot
   assign slot_age_write = s1_slot & age_write_due;
   assign slot_engine_write = s1_slot & !age_write_due & engine_read_done;
-  assign slot_engine_read = s1_slot & !age_write_due & !engine_read_done & !engine_written & !buffer_empty;
+  assign slot_engine_read = s1_slot & !age_write_due & !engine_read_done & !buffer_empty;
   assign slot_age_read = s1_slot & !age_write_due & buffer_empty & age_active;
   assign engine_set = (age_write_due || buffer_empty) ? age_set : head_set;
 
@@ -202,9 +200,6 @@ module cic_table
   logic [7:0]  macro_address;
   logic [63:0] macro_write_data [2];
   logic [63:0] macro_read_data [2];
-  logic [31:0] head_entry;
-
-  assign head_entry = head_cleared ? '0 : {head_flow, AGE_FRESH};
 
   always_comb begin
     macro_write = init_active | slot_age_write | slot_engine_write;
@@ -212,16 +207,8 @@ module cic_table
     for (int m = 0; m < 2; m++) begin
       macro_enable[m] = init_active | slot_age_read | slot_age_write
                       | ((slot_engine_read | slot_engine_write) & (head_way[1] == m[0]))
-                      | (!s1_slot & s1_valid & s1_classify);
-      if (init_active) begin
-        macro_write_data[m] = '0;
-      end else if (age_write_due) begin
-        macro_write_data[m] = aged_word(engine_word[64 * m +: 64]);
-      end else if (head_way[0]) begin
-        macro_write_data[m] = {head_entry, engine_word[64 * m +: 32]};
-      end else begin
-        macro_write_data[m] = {engine_word[64 * m + 32 +: 32], head_entry};
-      end
+                      | (s1_valid & s1_classify);
+      macro_write_data[m] = init_active ? '0 : engine_word[64 * m +: 64];
     end
   end
 
@@ -258,7 +245,7 @@ module cic_table
   end
 
   always_ff @(posedge clk) begin
-    s2_set <= s1_slot ? engine_set : s1_set;
+    s2_set <= macro_address;
     s2_signature <= s1_signature;
     s2_queue <= s1_queue;
     s3_set <= s2_set;
@@ -284,7 +271,7 @@ module cic_table
 
   always_comb begin
     for (int i = 0; i < PENDING_DEPTH; i++) begin
-      entry_set_match[i] = entry_valid[i] & entry_visible[i] & (entry_set[i] == s3_set);
+      entry_set_match[i] = entry_visible[i] & (entry_set[i] == s3_set);
       entry_flow_match[i] = (entry_flow[i] == {s3_signature, s3_queue});
     end
     way_hit_age = '0;
@@ -339,18 +326,37 @@ module cic_table
     s4_same_flow <= (s3_set == s5_set) && ({s3_signature, s3_queue} == {s5_signature, s5_queue});
   end
 
-  // The word read by an engine or age-pass bubble waits here for its write slot
-  logic engine_word_clk;
+  // The word read by an engine or age-pass bubble waits here for its write slot. It is aged as it is
+  // taken, or gets the head entry one edge after the commit decision, so that the macros' write data
+  // comes straight from flops.
+  logic        engine_word_clk;
+  logic        engine_merge;
+  logic [31:0] head_entry;
+
+  assign head_entry = head_cleared ? '0 : {head_flow, AGE_FRESH};
 
   cic_clock_gate u_engine_word_gate (
     .clk        (clk),
-    .enable     (s3_age_read | s3_engine_read),
+    .enable     (s3_age_read | s3_engine_read | engine_merge),
     .test_enable(scan_en),
     .gated_clk  (engine_word_clk)
   );
 
   always_ff @(posedge engine_word_clk) begin
-    engine_word <= s3_word;
+    for (int m = 0; m < 2; m++) begin
+      if (engine_merge) begin
+        if (head_way == {m[0], 1'b0}) begin
+          engine_word[64 * m +: 32] <= head_entry;
+        end
+        if (head_way == {m[0], 1'b1}) begin
+          engine_word[64 * m + 32 +: 32] <= head_entry;
+        end
+      end else if (s3_age_read) begin
+        engine_word[64 * m +: 64] <= aged_word(s3_word[64 * m +: 64]);
+      end else begin
+        engine_word[64 * m +: 64] <= s3_word[64 * m +: 64];
+      end
+    end
   end
 
   // ---------------------------------------------------------------- cycle 5: decision two ahead
@@ -404,10 +410,11 @@ module cic_table
   assign admitted = s5_congested && (s5_estimate > s5_share);
   assign room = !count[POINTER_BITS];
 
-  // An expired hit on a queued retirement turns it into a refresh in place, without room
+  // An expired hit on a queued retirement turns it into a refresh in place, without room. No other
+  // entry can stand on the way of an expired hit, since a visible one would show age 3 or no entry.
   always_comb begin
     for (int i = 0; i < PENDING_DEPTH; i++) begin
-      retirement_match[i] = entry_valid[i] & !entry_visible[i] & (entry_set[i] == s5_set) & (entry_way[i] == hit_way);
+      retirement_match[i] = entry_valid[i] & (entry_set[i] == s5_set) & (entry_way[i] == hit_way);
     end
   end
   assign convertible = (retirement_match != '0);
@@ -566,13 +573,16 @@ module cic_table
 
   // ---------------------------------------------------------------- engine
 
-  // The entry is written at the slot after its read and leaves one edge later
+  // The entry is written at the slot after its read and leaves one edge later. Slots are 64 cycles
+  // apart, far more than the six edges from a read slot to the merge of its word.
   always_ff @(posedge clk) begin
     if (reset) begin
       engine_read_done <= 1'b0;
       engine_written <= 1'b0;
+      engine_merge <= 1'b0;
       event_retired <= 1'b0;
     end else begin
+      engine_merge <= s5_engine_read;
       if (slot_engine_read) begin
         engine_read_done <= 1'b1;
       end else if (drop || slot_engine_write) begin
@@ -590,7 +600,7 @@ module cic_table
   assign age_period_end = ({1'b0, age_timer} + 33'd1) >= {1'b0, age_period};
 
   always_ff @(posedge clk) begin
-    if (reset || init_active || age_period == '0) begin
+    if (reset || age_period == '0) begin
       age_timer <= '0;
     end else if (age_period_end) begin
       age_timer <= '0;
@@ -610,16 +620,16 @@ module cic_table
       age_write_due <= 1'b0;
       age_set <= '0;
     end else begin
-      if (age_period == '0 || init_active) begin
+      if (age_period == '0) begin
         age_due <= 1'b0;
       end else if (age_period_end) begin
         age_due <= 1'b1;
       end else if (age_start) begin
         age_due <= 1'b0;
       end
+      // age_set wraps to 0 at the end of each pass
       if (age_start) begin
         age_active <= 1'b1;
-        age_set <= '0;
       end else if (slot_age_write) begin
         age_set <= age_set + 8'd1;
         if (age_set == 8'(SETS - 1)) begin
