@@ -399,14 +399,21 @@ accepted at edge u, the flag is set at edge u + 1 if u is at least
 ``RETIRE_DELAY`` edges after the port's last isolated departure (its edge 8);
 a departure at edge u + 1 wins.
 
-When the age pass finds an entry of age 1 whose port has ``drained`` set, it
-queues a retirement of that entry in the pending-write buffer (if the buffer is
-full, the entry waits for the next tick). A lookup that hits the entry before
-the retirement is written turns the retirement into a refresh (age 3, with a
-message). At its write slot the retirement is dropped if ``drained[p]`` has
-been cleared since. A lookup that read the table before the retirement's write
-but compares after it sees the entry as gone. Retirements are counted in
-``RETIRED``.
+A maintenance slot takes its place in the descriptor order like a descriptor:
+what the table engine or the age pass does in a slot is ordered between the
+descriptors accepted before and after it.
+
+When the age pass reads a set in a slot and sees an entry of age 1 whose port
+has ``drained`` set, it queues a retirement of that entry in the pending-write
+buffer. (The pass reads a set only with the buffer empty, so the up to four
+retirements of a set always fit.) A lookup that hits the entry while the
+retirement waits turns it into a refresh in place (age 3, with a message),
+which needs no room in the buffer and is never deferred. The retirement takes
+effect in the slot in which the engine reads its word: if ``drained`` of the
+port is still set then, the flow is gone for every descriptor accepted after
+that slot, and the empty way is written in the next slot; if it is clear, the
+retirement is dropped without a write. Retirements that take effect are
+counted in ``RETIRED``.
 
 Pending-write buffer
 ~~~~~~~~~~~~~~~~~~~~
@@ -415,11 +422,18 @@ Every table write (insert, refresh, retirement) waits in an 8-entry buffer.
 Age-pass decrements do not, since a lookup that misses one sees a younger age,
 which changes no outcome beyond the tick's own boundary. One serial engine
 empties the buffer oldest first. Each write is a read of the 64-bit word that
-holds the entry's way pair, then a write, in two maintenance slots. The age pass
-runs only while the buffer is empty, one set (a read of both macros, then a
-write of both) at a time. An entry stays visible to lookups until every
-descriptor that read the table before its write has made its compare, and
-counts towards the 8 until then.
+holds the entry's way pair in one slot, then a write in the next slot. The age
+pass runs only while the buffer is empty, one set (a read of both macros, then a
+write of both) at a time. In a slot the engine does, in this order of priority:
+the age write owed by the previous age read, a buffer entry's write, a buffer
+entry's read, an age read. The age write does not lower a way that still has a
+buffer entry, since that entry is written later with its own age. An entry
+leaves the buffer, and stops counting towards the 8, at the edge after its
+write, when every descriptor that read the table before the write has made its
+compare.
+
+The age timer counts from the end of reset. ``AGE_PERIOD`` = 0 holds it at 0
+and cancels a pass that has not started; a pass in progress always finishes.
 
 Message queue
 ~~~~~~~~~~~~~
@@ -691,7 +705,7 @@ Collisions
    * - a sweep step and a descriptor on one counter word
      - ordered by the slot: descriptors accepted before it are halved, those after are not
    * - a lookup against an insert, refresh or retirement of its set
-     - the lookup sees every write decided before it; a retirement not yet written becomes a refresh on a hit
+     - the lookup sees every write decided before it; a retirement that has not taken effect becomes a refresh on a hit
    * - two inserts to one set
      - the later takes the next free way, or is refused if none is left
    * - two descriptors of one new flow, back to back
@@ -703,7 +717,7 @@ Collisions
    * - message queue full
      - the message is dropped and counted; the flow's refresh stands
    * - pending-write buffer full
-     - inserts are refused, expired hits send no message, retirements wait
+     - inserts are refused and expired hits send no message (the age pass waits for an empty buffer)
    * - a ring access and a core reset
      - answered with status 1, performed at most once
    * - a ring access and a ring reset
