@@ -34,3 +34,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched by location after placement"
+
+# Clock-domain crossings and asynchronous inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+reason = "asynchronous reset pins, each synchronized by three flops in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_maint.ready", "u_ring_station.access_request", "u_registers.access_acknowledge"]
+reason = "the core-ready level into the ring domain, and the four-phase request and acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_station.access_write*", "u_ring_station.access_address*", "u_ring_station.access_data*"]
+reason = "access fields held stable from the request's rise until the acknowledge, taken once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.response_data*", "u_registers.response_status*"]
+reason = "response held stable while the acknowledge is high, taken once the synchronized acknowledge is seen"
