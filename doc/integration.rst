@@ -254,6 +254,20 @@ was in progress is performed at most once and not answered. The ring master
 therefore needs a time-out and a retry, and reads back a write whose response
 did not come.
 
+Traffic manager contract
+------------------------
+
+The block keeps a flow's frames in order only together with the TM. The TM
+must keep the following rules, which the protocol models assume:
+
+- a descriptor returned with the marker goes to the isolation queue only after
+  every earlier frame of its flow has left the flow's original queue, so the
+  first isolated frame never overtakes them;
+- ``RETIRE_DELAY`` is programmed to at least the TM's enqueue latency (to the
+  first depth sample that counts a frame) plus its depth-update latency;
+- before a core reset alone, enqueue to the pipe stops and stays stopped until
+  every isolation queue of the pipe has drained.
+
 Configuration ring
 ------------------
 

@@ -391,7 +391,9 @@ frames can still be queued. For each port p the block keeps a flag
 - cleared when a descriptor leaves isolated to port p;
 - set when a depth update of queue ``{p, ISO_CLASS}`` shows depth 0 and arrives
   at least ``RETIRE_DELAY`` cycles after the last isolated descriptor of port p
-  left (``RETIRE_DELAY`` covers the TM's enqueue and depth-update latency).
+  left. ``RETIRE_DELAY`` must be at least the TM's enqueue latency (to the
+  first depth sample that counts the frame) plus its depth-update latency; the
+  protocol model loses order with one cycle less.
 
 ``drained`` is 1 after a core reset. For a descriptor accepted at edge 0 that
 leaves isolated, ``drained`` of its port clears at edge 8. For a depth update
@@ -404,13 +406,13 @@ what the table engine or the age pass does in a slot is ordered between the
 descriptors accepted before and after it.
 
 When the age pass reads a set in a slot and sees an entry of age 1 whose port
-has ``drained`` set, it queues a retirement of that entry in the pending-write
-buffer. (The pass reads a set only with the buffer empty, so the up to four
+has ``drained`` set (sampled in the cycle after the slot's stage-3 edge), it
+queues a retirement of that entry in the pending-write buffer. (The pass reads a set only with the buffer empty, so the up to four
 retirements of a set always fit.) A lookup that hits the entry while the
 retirement waits turns it into a refresh in place (age 3, with a message),
 which needs no room in the buffer and is never deferred. The retirement takes
 effect in the slot in which the engine reads its word: if ``drained`` of the
-port is still set then, the flow is gone for every descriptor accepted after
+port is still set in the cycle after that slot's stage-5 edge, the flow is gone for every descriptor accepted after
 that slot, and the empty way is written in the next slot; if it is clear, the
 retirement is dropped without a write. Retirements that take effect are
 counted in ``RETIRED``.

@@ -106,11 +106,11 @@ exactly 8 for every descriptor.
    * - 5
      - write back (masked lane), and the minimum over the rows gives the
        estimate
-     - compare with the write decided two descriptors ahead
+     - compare with the write decided two cycles ahead (a slot or empty cycle counts)
      -
    * - 6
      -
-     - compare with the write decided one descriptor ahead (the second
+     - compare with the write decided one cycle ahead (the second
        one-cycle loop), then decide the outcome (admission and a free way on a
        miss, hold-off expiry on a hit), and the write enters the pending-write
        buffer
