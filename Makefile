@@ -1,0 +1,44 @@
+# Koszalin-CIC block: bench, flow, sign-off and hand-off
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
+export TMPDIR := /tmp
+
+.PHONY: help bench mutants coverage early ci signoff signoff-run own-checks
+
+help:
+	@echo "make bench       lock, design and bench checks on the RTL"
+	@echo "make mutants     mutant check of the bench"
+	@echo "make place       flow through placement (build/cic)"
+	@echo "make early       sign-off's early checks on the placed database"
+	@echo "make ci          what CI runs"
+	@echo "make signoff     the flow from a clean checkout to GDS, then the whole sign-off and our own checks"
+	@echo "make model       Murphi models of the isolation protocol (outside CI)"
+
+# function checks on the RTL
+bench:
+	$(SIGNOFF) run signoff/cic.toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run signoff/cic.toml -j $(SIGNOFF_CORES) --only mutants --out build/signoff/mutants
+
+coverage:
+	$(SIGNOFF) run signoff/cic.toml -j $(SIGNOFF_CORES) --only coverage --out build/signoff/coverage
+
+# constraints and taps on the placed database
+early: build/cic/4_place.odb
+	$(SIGNOFF) run signoff/cic.toml -j $(SIGNOFF_CORES) --early build/cic/4_place.odb --out build/signoff/early
+
+# CI: the RTL checks, the four-state check, the flow through placement and its checks
+CI_STEPS ?= bench mutants xprop xprop-selftest ci-place early check-floorplan-selftest
+ci:
+	scripts/ci.sh $(CI_STEPS)
+
+include flow/flow.mk
+-include flow/backend.mk
+-include model/murphi/model.mk
+-include tests/xprop/xprop.mk
+-include tests/scan/scan.mk

@@ -1,0 +1,255 @@
+# Floorplan of cic: scan flops, outline, macros, pins and taps
+source [file join [file dirname [info script]] setup.tcl]
+
+# Technology and cells
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $::env(VT_LIST) {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $::env(MACROS) {
+  read_lef $platform/lef/$macro.lef
+}
+
+read_verilog $build/1_synth.v
+link_design cic
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Scan flops
+# The kit's only scan flops are SDFHx*, with QN like the DFFHQNx* that
+# synthesis maps to, so each flop is rebuilt under its own name with SE on
+# scan_en. SI stays open until the chains are stitched after placement.
+set scan_enable [$block findNet scan_en]
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+    continue
+  }
+  set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+  set name [$inst getName]
+  set nets {}
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan_flop [odb::dbInst_create $block $scan_master $name]
+  dict for {pin net} $nets {
+    [$scan_flop findITerm $pin] connect $net
+  }
+  [$scan_flop findITerm SE] connect $scan_enable
+  incr swapped
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![$master isBlock] && ![string match SDFH* [$master getName]] && ![string match ICG* [$master getName]]} {
+    utl::error FLW 1 "[$inst getName] is a [$master getName], which has no scan twin"
+  }
+}
+utl::info FLW 2 "$swapped flops swapped for scan flops"
+
+# Outline
+# The core holds the measured cells with an allowance for the clock tree,
+# repeaters and repair, plus the macros, at the planned utilization.
+set cell_area 0
+set macro_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set row_height 0.270
+set site_width 0.054
+set core_area [expr {($cell_area * (1 + $::env(AREA_ALLOWANCE)) + $macro_area) / $::env(UTILIZATION)}]
+set core_height [expr {round(sqrt($core_area / $::env(ASPECT_RATIO)) / (2 * $row_height)) * 2 * $row_height}]
+set core_width [expr {round($core_height * $::env(ASPECT_RATIO) / $site_width) * $site_width}]
+set margin $::env(CORE_MARGIN)
+set core_x0 $margin
+set core_y0 $margin
+set core_x1 [expr {$margin + $core_width}]
+set core_y1 [expr {$margin + $core_height}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [expr {$core_x1 + $margin}] [expr {$core_y1 + $margin}]] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform/openRoad/make_tracks.tcl
+utl::info FLW 3 [format "cells %.1f um2, macros %.1f um2, core %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height]
+
+# Macros, found by master and ordered by instance name
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# Macro pins are on M4, so the macros stand on its 48 nm grid in y.
+proc place_block {name x y orientation} {
+  set y [expr {floor($y / 0.048 + 1e-6) * 0.048}]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+}
+
+set halo $::env(MACRO_HALO)
+set sketch_banks [macros_of fakeregfile_128x64]
+set table_banks [macros_of fakeram_256x64]
+set gradient_store [macros_of fakeregfile_64x64]
+if {[llength $sketch_banks] % 2 || [llength $table_banks] != 2 || [llength $gradient_store] != 1} {
+  utl::error FLW 4 "unexpected macros: $sketch_banks $table_banks $gradient_store"
+}
+
+# North edge: the table pair in the east, the gradient store in the west.
+# The strips along the west and east edges are kept for the pass-through.
+set edge_strip $::env(PASS_STRIP)
+set table_master [$db findMaster fakeram_256x64]
+set table_width [expr {[$table_master getWidth] / 1e3}]
+set table_height [expr {[$table_master getHeight] / 1e3}]
+set table_y [expr {$core_y1 - $table_height}]
+set table_east_x [expr {$core_x1 - $edge_strip - $table_width}]
+set table_west_x [expr {$table_east_x - $::env(TABLE_CHANNEL) - $table_width}]
+place_block [lindex $table_banks 0] $table_west_x $table_y MY
+place_block [lindex $table_banks 1] $table_east_x $table_y R0
+
+set gradient_master [$db findMaster fakeregfile_64x64]
+set gradient_y [expr {$core_y1 - [$gradient_master getHeight] / 1e3}]
+place_block $gradient_store [expr {$core_x0 + $edge_strip}] $gradient_y MY
+
+# Sketch band across the middle: each row's banks face their channel, the
+# west bank mirrored, and neighbouring rows stand back to back.
+set bank_master [$db findMaster fakeregfile_128x64]
+set bank_width [expr {[$bank_master getWidth] / 1e3}]
+set bank_height [expr {[$bank_master getHeight] / 1e3}]
+set channel $::env(SKETCH_CHANNEL)
+set rows [expr {[llength $sketch_banks] / 2}]
+set band_width [expr {$rows * (2 * $bank_width + $channel)}]
+set band_x [expr {$core_x0 + ($core_width - $band_width) / 2}]
+set band_y [expr {$core_y0 + ($core_height - $bank_height) / 2}]
+set band_limit [expr {$table_y - $::env(BAND_CLEARANCE) - $bank_height}]
+if {$band_y > $band_limit} {
+  set band_y $band_limit
+}
+set band_y [expr {floor(($band_y - $core_y0) / $row_height) * $row_height + $core_y0}]
+if {$band_x - $halo < $core_x0 + $edge_strip || $band_y < $core_y0 + $::env(BAND_CLEARANCE)} {
+  utl::error FLW 5 "the sketch band does not fit the core"
+}
+for {set row 0} {$row < $rows} {incr row} {
+  set x [expr {$band_x + $row * (2 * $bank_width + $channel)}]
+  place_block [lindex $sketch_banks [expr {2 * $row}]] $x $band_y MY
+  place_block [lindex $sketch_banks [expr {2 * $row + 1}]] [expr {$x + $bank_width + $channel}] $band_y R0
+}
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      utl::error FLW 7 "[$inst getName] lies outside the core"
+    }
+  }
+}
+
+# Pins
+# West and east carry the pass-through, bit i at the same height on both
+# edges so that each wire runs straight, and the ring above it. The north
+# pins spread over their edge, with clk and rst_n at the centre.
+proc port_bits {pattern} {
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend found [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+proc track_position {position offset pitch} {
+  return [expr {round(($position - $offset) / $pitch) * $pitch + $offset}]
+}
+
+proc place_side_pin {pin x y} {
+  if {$x == 0 || $x >= $::die_x1} {
+    set y [track_position $y 0.012 0.048]
+    place_pin -pin_name $pin -layer M4 -location [list $x $y] -pin_size {0.4 0.024} -force_to_die_boundary
+  } else {
+    set x [track_position $x 0.012 0.048]
+    place_pin -pin_name $pin -layer M5 -location [list $x $y] -pin_size {0.024 0.4} -force_to_die_boundary
+  }
+}
+
+set die_x1 [expr {$core_x1 + $margin}]
+set die_y1 [expr {$core_y1 + $margin}]
+set west_pins [concat [port_bits pass_in*] [port_bits ring_in_valid] [port_bits ring_in_data*] {{} ring_clk ring_rst_n}]
+set east_pins [concat [port_bits pass_out*] [port_bits ring_out_valid] [port_bits ring_out_data*]]
+set slot_pitch [expr {$core_height / [llength $west_pins]}]
+for {set slot 0} {$slot < [llength $west_pins]} {incr slot} {
+  set y [expr {$core_y0 + ($slot + 0.5) * $slot_pitch}]
+  if {[lindex $west_pins $slot] ne ""} {
+    place_side_pin [lindex $west_pins $slot] 0 $y
+  }
+  if {$slot < [llength $east_pins]} {
+    place_side_pin [lindex $east_pins $slot] $die_x1 $y
+  }
+}
+
+proc spread_pins {pins x0 x1 y} {
+  set pitch [expr {($x1 - $x0) / [llength $pins]}]
+  set index 0
+  foreach pin $pins {
+    place_side_pin $pin [expr {$x0 + ($index + 0.5) * $pitch}] $y
+    incr index
+  }
+}
+
+set centre [expr {($core_x0 + $core_x1) / 2}]
+set depth_pins [concat depth_ready [port_bits depth_valid] [port_bits depth_data*]]
+set descriptor_pins [concat desc_in_ready [port_bits desc_in_valid] [port_bits desc_in_data*]]
+spread_pins $depth_pins [expr {$core_x0 + $edge_strip}] [expr {$centre - 2}] $die_y1
+spread_pins {clk rst_n} [expr {$centre - 0.5}] [expr {$centre + 0.5}] $die_y1
+spread_pins $descriptor_pins [expr {$centre + 2}] [expr {$core_x1 - $edge_strip}] $die_y1
+
+# South: the descriptor, message and pause outputs stand close together
+# under the centre, since the message outputs leave only 413 ps after their
+# select. Each core chain's ports stand at the middle of its strip of the
+# core, the ring chain's at the west end, scan_en at the centre.
+set outputs [concat [port_bits desc_out_valid] [port_bits desc_out_data*] \
+  [port_bits cim_valid] cim_ready [port_bits cim_data*] [port_bits pause_xoff*]]
+set pitch $::env(SOUTH_PIN_PITCH)
+set start [expr {$centre - [llength $outputs] * $pitch / 2}]
+set targets {}
+foreach pin $outputs {
+  lappend targets [list $pin $start]
+  set start [expr {$start + $pitch}]
+}
+set chains 16
+set strip [expr {$core_width / ($chains - 1)}]
+for {set chain 0} {$chain < $chains - 1} {incr chain} {
+  set x [expr {$core_x0 + ($chain + 0.5) * $strip}]
+  lappend targets [list scan_in\[$chain\] [expr {$x - 0.384}]] [list scan_out\[$chain\] [expr {$x + 0.384}]]
+}
+lappend targets [list {scan_in[15]} [expr {$core_x0 + 1}]] [list {scan_out[15]} [expr {$core_x0 + 1.384}]] \
+  [list scan_en [expr {$centre + 0.048}]]
+
+# Pins keep two tracks between them, pushed east where they meet
+set last -1
+foreach target [lsort -real -index 1 $targets] {
+  lassign $target pin x
+  set x [expr {max($x, $last + 0.096)}]
+  place_side_pin $pin $x 0
+  set last $x
+}
+
+# Taps
+tapcell -distance $::env(TAP_DISTANCE) \
+  -tapcell_master TAPCELL_ASAP7_75t_[lindex $::env(VT_LIST) 0] \
+  -endcap_master TAPCELL_ASAP7_75t_[lindex $::env(VT_LIST) 0] \
+  -halo_width_x $halo -halo_width_y $halo
+source [file join [file dirname [info script]] taps.tcl]
+
+write_db $build/2_floorplan.odb
+write_verilog $build/2_floorplan.v

@@ -1,0 +1,121 @@
+# Implementation flow of cic, included by the top Makefile
+
+BUILD_DIR ?= build/cic
+THREADS ?= 8
+SKETCH_ROWS ?= 4
+
+export BUILD_DIR THREADS SKETCH_ROWS
+export FLOW_DIR := flow
+export SDC_FUNC := constraints/cic_func.sdc
+export SDC_SHIFT := constraints/cic_shift.sdc
+
+# Design sources, from design.json once it exists
+RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),rtl/cic_pkg.sv $(filter-out rtl/cic_pkg.sv,$(wildcard rtl/*.sv)))
+export RTL_FILES
+
+# Cells: LVT first (flops and clock tree), then RVT and SLVT
+export VT_LIST := L R SL
+export MACROS := fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64
+export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+export CLOCK_PERIOD_PS := 941
+
+# Floorplan
+export UTILIZATION := 0.53
+export ASPECT_RATIO := 1.6
+export AREA_ALLOWANCE ?= 0.30
+export CORE_MARGIN := 1.08
+export PASS_STRIP := 20
+export SKETCH_CHANNEL := 18
+export TABLE_CHANNEL := 20
+export BAND_CLEARANCE := 10
+export MACRO_HALO := 2.0
+export SOUTH_PIN_PITCH := 0.192
+export TAP_DISTANCE := 25
+export TAP_REACH := 25
+
+# Power grid
+export M8_WIDTH := 0.16
+export M8_PITCH := 1.08
+export M9_WIDTH := 1.2
+export M9_PITCH := 6.48
+export BUMP_PITCH := 40
+export BUMP_PAD := 16
+export POWER_SOURCES := flow/cic_power_sources.toml
+
+# Routing
+export MIN_ROUTING_LAYER := M2
+export MAX_ROUTING_LAYER := M7
+
+# Placement
+export PLACE_DENSITY := 0.62
+export QUEUE_MARGIN := 10
+
+OPENROAD := openroad -no_init -no_splash -exit
+LOGS := $(BUILD_DIR)/logs
+CONSTRAINTS := $(SDC_FUNC) constraints/cic_common.sdc
+
+.PHONY: synth floorplan pdn place ci-place check-floorplan check-floorplan-selftest power-sources congestion
+
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+pdn: $(BUILD_DIR)/3_pdn.odb
+place: $(BUILD_DIR)/4_place.odb
+
+$(BUILD_DIR)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/abc_delay.script flow/unit_report.py
+	@mkdir -p $(LOGS)
+	/usr/bin/time -f '%e s' -o $(LOGS)/1_synth.time yosys -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; false)
+	python3 flow/unit_report.py $(BUILD_DIR)/reports/synth_units.json > $(BUILD_DIR)/reports/synth_units.txt
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v flow/floorplan.tcl flow/taps.tcl flow/setup.tcl flow/flow.mk
+	/usr/bin/time -f '%e s' -o $(LOGS)/2_floorplan.time $(OPENROAD) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || (tail -20 $(LOGS)/2_floorplan.log; false)
+
+$(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl flow/setup.tcl
+	/usr/bin/time -f '%e s' -o $(LOGS)/3_pdn.time $(OPENROAD) flow/pdn.tcl > $(LOGS)/3_pdn.log 2>&1 || (tail -20 $(LOGS)/3_pdn.log; false)
+
+# Feed points for sign-off, regenerated and committed when the grid changes
+power-sources: $(BUILD_DIR)/3_pdn.odb flow/power_sources.tcl
+	$(OPENROAD) flow/power_sources.tcl > $(LOGS)/power_sources.log 2>&1 || (tail -20 $(LOGS)/power_sources.log; false)
+
+$(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_pdn.odb flow/flow.mk flow/place.tcl flow/scan_chains.tcl flow/setup.tcl $(CONSTRAINTS)
+	/usr/bin/time -f '%e s' -o $(LOGS)/4_place.time $(OPENROAD) flow/place.tcl > $(LOGS)/4_place.log 2>&1 || (tail -20 $(LOGS)/4_place.log; false)
+
+# Global route estimate of the placement
+congestion: $(BUILD_DIR)/4_place.odb flow/congestion.tcl
+	$(OPENROAD) flow/congestion.tcl > $(LOGS)/congestion.log 2>&1 || (tail -20 $(LOGS)/congestion.log; false)
+	grep -E 'GRT-0096|Total|M[1-9] ' $(LOGS)/congestion.log | tail -12
+
+# CI gate: constraints in both modes, macros, supply pins, then the floorplan
+ci-place: $(BUILD_DIR)/4_place.odb
+	for mode in func shift; do \
+	  SDC_MODE=constraints/cic_$$mode.sdc $(OPENROAD) flow/ci_checks.tcl > $(LOGS)/ci_$$mode.log 2>&1 \
+	    || { grep -E 'FAIL|ERROR|Warning' $(LOGS)/ci_$$mode.log | head -40; exit 1; }; \
+	  if grep -E "^\\[WARNING STA-[0-9]+\\] .*'[^']*' not found" $(LOGS)/ci_$$mode.log; then \
+	    echo "constraints name objects that do not exist"; exit 1; fi; \
+	done
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) check-floorplan
+
+check-floorplan: $(BUILD_DIR)/4_place.odb
+	@status=0; CHECK_DB=$(BUILD_DIR)/4_place.odb CHECK_CHAINS=$(BUILD_DIR)/scan_chains.txt \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL|[0-9]+ passed)|ERROR' $(LOGS)/check_floorplan.log || true; exit $$status
+
+# The check must pass the flow's database and fail each bad case in tests/cases
+FLOORPLAN_CASES := floorplan_turned_macro:macro_orientation floorplan_moved_pin:pins
+check-floorplan-selftest: $(BUILD_DIR)/4_place.odb
+	@mkdir -p $(BUILD_DIR)/selftest
+	@passed=0; failed=0; \
+	if CHECK_DB=$(BUILD_DIR)/4_place.odb CHECK_CHAINS=$(BUILD_DIR)/scan_chains.txt \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/selftest/good.log 2>&1; then \
+	  echo "PASS good database accepted"; passed=$$((passed + 1)); \
+	else echo "FAIL good database refused"; failed=$$((failed + 1)); fi; \
+	for case in $(FLOORPLAN_CASES); do \
+	  name=$${case%%:*}; check=$${case##*:}; \
+	  GOOD_DB=$(BUILD_DIR)/4_place.odb BAD_DB=$(BUILD_DIR)/selftest/$$name.odb \
+	    $(OPENROAD) tests/cases/$$name.tcl > $(BUILD_DIR)/selftest/$$name.build.log 2>&1; \
+	  if ! CHECK_DB=$(BUILD_DIR)/selftest/$$name.odb CHECK_CHAINS=$(BUILD_DIR)/scan_chains.txt \
+	      $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/selftest/$$name.log 2>&1 \
+	      && grep -q "^FAIL $$check:" $(BUILD_DIR)/selftest/$$name.log; then \
+	    echo "PASS $$name refused by $$check"; passed=$$((passed + 1)); \
+	  else echo "FAIL $$name not refused by $$check"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

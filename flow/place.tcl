@@ -1,0 +1,157 @@
+# Placement of cic: global placement, scan stitching, repair, legalization
+source [file join [file dirname [info script]] setup.tcl]
+read_db $build/3_pdn.odb
+read_flow_constraints
+set_flow_parasitics
+set_flow_dont_use
+
+# Ties, one for each load
+foreach {cell port} {TIEHIx1 H TIELOx1 L} {
+  set lib_cell [lindex [get_lib_cells */${cell}_ASAP7_75t_[lindex $::env(VT_LIST) 0]] 0]
+  repair_tie_fanout -separation 0.5 [get_name [get_property $lib_cell library]]/[get_name $lib_cell]/$port
+}
+
+# Regions from the data flow
+# The pass-through stages stand in the strips along the west and east edges,
+# found from the ports through any inverter or buffer. The message queue sits
+# in the south strip under its pins, since its outputs leave 413 ps.
+set block [ord::get_db_block]
+proc through_inverters {net direction} {
+  while {$net ne "NULL"} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {$direction eq "load" && [$iterm isInputSignal]} {
+        if {[string match SDFH* [$master getName]]} {
+          return [$iterm getInst]
+        }
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      } elseif {$direction eq "driver" && [$iterm isOutputSignal]} {
+        if {[string match SDFH* [$master getName]]} {
+          return [$iterm getInst]
+        }
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    set net $next
+  }
+  utl::error FLW 40 "no flop behind a pass-through port"
+}
+
+proc make_region {name x0 y0 x1 y1 insts} {
+  set region [odb::dbRegion_create $::block $name]
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set strip [expr {round($::env(PASS_STRIP) * $dbu)}]
+set west_stage {}
+set east_stage {}
+foreach bterm [$block getBTerms] {
+  if {[string match pass_in* [$bterm getName]]} {
+    lappend west_stage [through_inverters [$bterm getNet] load]
+  } elseif {[string match pass_out* [$bterm getName]]} {
+    lappend east_stage [through_inverters [$bterm getNet] driver]
+  }
+}
+make_region pass_west [$core xMin] [$core yMin] [expr {[$core xMin] + $strip}] [$core yMax] $west_stage
+make_region pass_east [expr {[$core xMax] - $strip}] [$core yMin] [$core xMax] [$core yMax] $east_stage
+
+set band_bottom [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    set band_bottom [expr {min($band_bottom, [[$inst getBBox] yMin])}]
+  }
+}
+set pin_x {}
+foreach bterm [$block getBTerms] {
+  if {[string match cim_* [$bterm getName]]} {
+    lappend pin_x [[lindex [$bterm getBPins] 0] getBBox] 
+  }
+}
+set queue_x0 [$core xMax]
+set queue_x1 [$core xMin]
+foreach box $pin_x {
+  set queue_x0 [expr {min($queue_x0, [$box xMin])}]
+  set queue_x1 [expr {max($queue_x1, [$box xMax])}]
+}
+set queue {}
+foreach inst [$block getInsts] {
+  if {[string match u_msg_queue.* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    lappend queue $inst
+  }
+}
+make_region message_queue [expr {max([$core xMin] + $strip, $queue_x0 - $::env(QUEUE_MARGIN) * $dbu)}] [$core yMin] \
+  [expr {min([$core xMax] - $strip, $queue_x1 + $::env(QUEUE_MARGIN) * $dbu)}] [expr {$band_bottom - round($::env(MACRO_HALO) * $dbu)}] $queue
+
+global_placement -timing_driven -skip_io -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
+
+source [file join [file dirname [info script]] scan_chains.tcl]
+
+# The regions only guide global placement. The legalizer would keep every
+# other cell out of them, repeaters included.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# Port buffers go in after the chains, which rewire the scan ports
+buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Setup repair at SS, before the tree
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $reports/4_place_wns_before_repair.txt
+report_tns -digits 1 >> $reports/4_place_wns_before_repair.txt
+repair_timing -setup -max_passes 10
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Supply pins of the ties, buffers and repeaters added here
+global_connect
+
+write_db $build/4_place.odb
+write_def $build/4_place.def
+write_verilog $build/4_place.v
+
+# Reports at SS with placement parasitics
+estimate_parasitics -placement
+report_worst_slack -max -digits 1 > $reports/4_place_wns.txt
+report_tns -digits 1 >> $reports/4_place_wns.txt
+report_checks -path_delay max -group_path_count 5 -corner slow -fields {fanout cap slew} \
+  -digits 1 > $reports/4_place_paths.txt
+report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 -corner slow -format end \
+  -digits 1 > $reports/4_place_endpoints.txt
+# Cell area and threshold flavours: SLVT stays under 35% of the cells
+set flavours {L 0 R 0 SL 0}
+set cell_area 0
+set macro_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+  if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> flavour]} {
+    dict incr flavours $flavour
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
+  }
+}
+set total [tcl::mathop::+ {*}[dict values $flavours]]
+set file [open $reports/4_place_cells.txt w]
+puts $file [format "%d cells, %.1f um2 with taps, %.1f%% of the core with the macros" $total $cell_area \
+  [expr {100 * ($cell_area + $macro_area) / ([[$block getCoreArea] dx] * [[$block getCoreArea] dy] / 1e6)}]]
+dict for {flavour count} $flavours {
+  puts $file [format "%-4s %6d  %4.1f%%" ${flavour}VT $count [expr {100.0 * $count / $total}]]
+}
+close $file
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_electrical.txt

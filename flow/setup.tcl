@@ -1,0 +1,46 @@
+# Kit views, corners and parasitics for the OpenROAD stages
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set build $::env(BUILD_DIR)
+set reports $build/reports
+file mkdir $reports
+set_thread_count $::env(THREADS)
+
+# Corners: SS for setup, FF for hold. The macros have one typical view,
+# which stands in for both.
+define_corners slow fast
+foreach {corner tag} {slow SS fast FF} {
+  foreach vt $::env(VT_LIST) {
+    foreach group {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_[string map [list % ${vt}VT_${tag}_nldm] $group]
+    }
+  }
+  foreach macro $::env(MACROS) {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+
+# Cells kept out of synthesis and repair
+proc set_flow_dont_use {} {
+  foreach pattern $::env(DONT_USE) {
+    set_dont_use [get_lib_cells $pattern]
+  }
+}
+
+# Layer parasitics: the kit's estimates, with M8 and M9 from the extraction rules
+proc set_flow_parasitics {} {
+  source $::platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+  set_wire_rc -clock -layer M5
+}
+
+# Functional constraints with scan_en left free, so that the shift paths
+# are timed and get hold repair. scan_en itself is static in both modes and
+# reaches its 10,000 flops through a tree that only shift timing (10 ns)
+# judges, so the flow does not time it against the core clock.
+proc read_flow_constraints {} {
+  read_sdc $::env(SDC_FUNC)
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}

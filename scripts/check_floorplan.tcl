@@ -1,0 +1,236 @@
+# Holds a placed cic database to the floorplan and scan targets
+# Reads CHECK_DB and CHECK_CHAINS, and the flow's settings from flow/flow.mk.
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set passed 0
+set failed 0
+
+proc check {name ok detail} {
+  if {$ok} {
+    puts "PASS $name: $detail"
+    incr ::passed
+  } else {
+    puts "FAIL $name: $detail"
+    incr ::failed
+  }
+}
+
+proc um {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+# Outline and utilization
+set width [um [$core dx]]
+set height [um [$core dy]]
+check aspect [expr {abs($width / $height - $::env(ASPECT_RATIO)) < 0.02}] \
+  [format "core %.2f x %.2f um, %.3f" $width $height [expr {$width / $height}]]
+
+set cell_area 0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  }
+}
+set utilization [expr {$cell_area / ($width * $height)}]
+check utilization [expr {abs($utilization - $::env(UTILIZATION)) <= 0.05}] \
+  [format "%.1f%% of the core, target %.0f%%" [expr {100 * $utilization}] [expr {100 * $::env(UTILIZATION)}]]
+
+# Macros: each kind by master, ordered by instance name
+proc macros_of {master_name} {
+  set names {}
+  foreach inst $::macros {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend names [$inst getName]
+    }
+  }
+  set found {}
+  foreach name [lsort -dictionary $names] {
+    lappend found [$::block findInst $name]
+  }
+  return $found
+}
+
+set banks [macros_of fakeregfile_128x64]
+set tables [macros_of fakeram_256x64]
+set stores [macros_of fakeregfile_64x64]
+check macro_count [expr {[llength $banks] % 2 == 0 && [llength $banks] >= 6 && [llength $tables] == 2 && [llength $stores] == 1}] \
+  "[llength $banks] sketch banks, [llength $tables] table banks, [llength $stores] gradient store"
+
+set wrong {}
+foreach inst $banks expected [lrepeat [expr {[llength $banks] / 2}] MY R0] {
+  if {[$inst getOrient] ne $expected} {
+    lappend wrong "[$inst getName] [$inst getOrient]"
+  }
+}
+foreach inst [concat $tables $stores] expected {MY R0 MY} {
+  if {[$inst getOrient] ne $expected} {
+    lappend wrong "[$inst getName] [$inst getOrient]"
+  }
+}
+check macro_orientation [expr {[llength $wrong] == 0}] \
+  [expr {[llength $wrong] ? [join $wrong ", "] : "pin edges face their logic"}]
+
+# Band: one height, 18 um channels inside a row, rows back to back
+set problems {}
+for {set index 0} {$index < [llength $banks]} {incr index} {
+  set box [[lindex $banks $index] getBBox]
+  if {[$box yMin] != [[[lindex $banks 0] getBBox] yMin]} {
+    lappend problems "[[lindex $banks $index] getName] off the band"
+  }
+  if {$index + 1 < [llength $banks]} {
+    set gap [um [expr {[[[lindex $banks [expr {$index + 1}]] getBBox] xMin] - [$box xMax]}]]
+    set expected [expr {$index % 2 == 0 ? $::env(SKETCH_CHANNEL) : 0}]
+    if {abs($gap - $expected) > 0.1} {
+      lappend problems [format "gap %.2f um after %s" $gap [[lindex $banks $index] getName]]
+    }
+  }
+}
+check sketch_band [expr {[llength $problems] == 0}] \
+  [expr {[llength $problems] ? [join $problems ", "] : "[expr {[llength $banks] / 2}] facing pairs, back to back"}]
+
+set problems {}
+foreach inst [concat $tables $stores] {
+  if {[um [expr {[$core yMax] - [[$inst getBBox] yMax]}]] > 0.1} {
+    lappend problems "[$inst getName] not at the north edge"
+  }
+}
+if {[[[lindex $tables 0] getBBox] xMin] < [[[lindex $stores 0] getBBox] xMax]} {
+  lappend problems "table banks west of the gradient store"
+}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[um [expr {[$box xMin] - [$core xMin]}]] < $::env(PASS_STRIP) - 0.1 || [um [expr {[$core xMax] - [$box xMax]}]] < $::env(PASS_STRIP) - 0.1} {
+    lappend problems "[$inst getName] in a pass-through strip"
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend problems "[$inst getName] outside the core"
+  }
+}
+check north_macros [expr {[llength $problems] == 0}] \
+  [expr {[llength $problems] ? [join $problems ", "] : "table pair and gradient store flush north, strips clear"}]
+
+# Keep-outs: no cell inside a macro's halo
+set halo [expr {round($::env(MACRO_HALO) * $dbu) - 1}]
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    if {[$box xMax] > [$keep xMin] - $halo && [$box xMin] < [$keep xMax] + $halo &&
+        [$box yMax] > [$keep yMin] - $halo && [$box yMin] < [$keep yMax] + $halo} {
+      lappend intruders [$inst getName]
+      break
+    }
+  }
+}
+check halos [expr {[llength $intruders] == 0}] \
+  "[llength $intruders] cells within $::env(MACRO_HALO) um of a macro [lrange $intruders 0 4]"
+
+# Pins: side by interface
+proc side_of {bterm} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box xMin] <= [$::die xMin]} { return west }
+  if {[$box xMax] >= [$::die xMax]} { return east }
+  if {[$box yMax] >= [$::die yMax]} { return north }
+  if {[$box yMin] <= [$::die yMin]} { return south }
+  return inside
+}
+
+set sides {
+  desc_in* north depth* north clk north rst_n north
+  desc_out* south cim* south pause* south scan* south
+  pass_in* west ring_in* west ring_clk west ring_rst_n west
+  pass_out* east ring_out* east
+}
+set misplaced {}
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set expected ""
+  foreach {pattern side} $sides {
+    if {[string match $pattern $name]} {
+      set expected $side
+      break
+    }
+  }
+  set side [side_of $bterm]
+  if {$side ne $expected} {
+    lappend misplaced "$name $side"
+  }
+  if {$name in {clk rst_n}} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    if {abs(([$box xMin] + [$box xMax]) / 2 - $centre) > 5 * $dbu} {
+      lappend misplaced "$name off the centre"
+    }
+  }
+}
+for {set bit 0} {$bit < 576} {incr bit} {
+  set west [[lindex [[$block findBTerm pass_in\[$bit\]] getBPins] 0] getBBox]
+  set east [[lindex [[$block findBTerm pass_out\[$bit\]] getBPins] 0] getBBox]
+  if {[$west yMin] != [$east yMin]} {
+    lappend misplaced "pass bit $bit at two heights"
+  }
+}
+check pins [expr {[llength $misplaced] == 0}] \
+  [expr {[llength $misplaced] ? [join [lrange $misplaced 0 9] ", "] : "every port on its edge, pass-through bits aligned"}]
+
+# Routing and supply layers (the stacks' own patches aside)
+set low [[[ord::get_db] getTech] findLayer $::env(MIN_ROUTING_LAYER)]
+set high [[[ord::get_db] getTech] findLayer $::env(MAX_ROUTING_LAYER)]
+set problems {}
+if {[$high getRoutingLevel] > 7 || [$low getRoutingLevel] < 1} {
+  lappend problems "flow routes signals on $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > 7} {
+        lappend problems "[$bterm getName] on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getWireShapeType] ne "DRCFILL" && [[$box getTechLayer] getName] ni {M1 M2 M8 M9}} {
+          lappend problems "[$net getName] strap on [[$box getTechLayer] getName]"
+          break
+        }
+      }
+    }
+  } elseif {[$net getWire] ne "NULL"} {
+    foreach shape [[$net getWire] getShapes] {
+      if {[[$shape getTechLayer] getRoutingLevel] > 7} {
+        lappend problems "[$net getName] routed on [[$shape getTechLayer] getName]"
+        break
+      }
+    }
+  }
+}
+check layers [expr {[llength $problems] == 0}] \
+  [expr {[llength $problems] ? [join [lrange $problems 0 9] ", "] : "signals on M1 to M7, supply straps on M8 and M9"}]
+
+# Scan chains
+source [file join [file dirname [info script]] floorplan_scan.tcl]
+
+puts "$passed passed, $failed failed"
+if {$failed} {
+  exit 1
+}
