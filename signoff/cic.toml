@@ -1,5 +1,5 @@
 # Sign-off configuration of the base revision
-include = "signoff/cic.limits.toml"
+include = ["signoff/cic.limits.toml", "flow/cic_power_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -28,6 +28,13 @@ sdc = ["constraints/cic_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/cic_shift.sdc"]
+
+# Scan ports in functional mode: the chip's scan muxes drive them at 40% of the core clock
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
 
 [[inserted]]
 hold = { scan_en = 0 }
