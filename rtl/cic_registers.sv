@@ -60,9 +60,13 @@ module cic_registers (
     if (reset) begin
       taken <= 1'b0;
       armed <= 1'b0;
+      allowed <= 1'b0;
       access_acknowledge <= 1'b0;
     end else begin
       taken <= take;
+      if (take) begin
+        allowed <= armed && ready;
+      end
       if (take) begin
         armed <= 1'b0;
       end else if (!request_seen) begin
@@ -79,7 +83,6 @@ module cic_registers (
   // The access fields cross from the ring domain here, sampled only when the synchronized request is seen.
   always_ff @(posedge clk) begin
     if (take) begin
-      allowed <= armed && ready;
       held_write <= access_write;
       held_address <= access_address;
       held_data <= access_data;
