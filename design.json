@@ -66,7 +66,9 @@
       "+test=ring",
       "+test=reset_core",
       "+test=reset_ring",
-      "+test=reset_random"
+      "+test=reset_random +verilator+rand+reset+2 +seed=7",
+      "+test=random +seed=3",
+      "+test=hash"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1004,6 +1004,11 @@ package cic_model_pkg;
       return o;
     endfunction
 
+    // A retirement waits from its age read until the slot of its engine read
+    function bit retire_waiting(pending_t e, longint accepted);
+      return e.kind == KIND_RETIRE && e.created < accepted && !(e.read_done && e.read_slot < accepted);
+    endfunction
+
     function bit same_outcome(outcome_t a, outcome_t b);
       return a.isolated == b.isolated && a.marker == b.marker && a.message == b.message
              && a.action == b.action && a.way == b.way;
@@ -1053,7 +1058,7 @@ package cic_model_pkg;
       for (int i = effects.size() - 1; i >= 0; i--)
         if (effects[i].set == d.set && effects[i].slot > d.accepted) view[effects[i].way] = effects[i].previous;
       foreach (buffer[i])
-        if (buffer[i].kind == KIND_RETIRE && buffer[i].set == d.set && buffer[i].created < d.accepted) retire_now[buffer[i].way] = 1;
+        if (retire_waiting(buffer[i], d.accepted) && buffer[i].set == d.set) retire_now[buffer[i].way] = 1;
 
       // an age pass that the model cannot place may have expired an old entry
       if (age_state == PASS_MAYBE && d.classify)
@@ -1182,7 +1187,8 @@ package cic_model_pkg;
         end
         ACT_CONVERT: begin
           index = -1;
-          foreach (buffer[i]) if (buffer[i].kind == KIND_RETIRE && buffer[i].set == d.set && buffer[i].way == chosen.way) index = i;
+          foreach (buffer[i])
+            if (retire_waiting(buffer[i], d.accepted) && buffer[i].set == d.set && buffer[i].way == chosen.way) index = i;
           // a retirement that took effect in a slot after this lookup is undone
           if (buffer[index].read_done)
             for (int i = effects.size() - 1; i >= 0; i--)

@@ -62,3 +62,9 @@ reason = "access fields held stable from the request's rise until the acknowledg
 scheme = "qualified"
 from = ["u_registers.response_data*", "u_registers.response_status*"]
 reason = "response held stable while the acknowledge is high, taken once the synchronized acknowledge is seen"
+
+# Power from the sustained workload's window of back-to-back traffic
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"

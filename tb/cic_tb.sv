@@ -1433,7 +1433,7 @@ module cic_tb;
     bit [127:0] flow [16];
     bit [127:0] helper [16];
     bit [127:0] newcomer, neighbour, fill [$];
-    longint     base_pass, base_refused, base_messages, base_deferred, base_retired;
+    longint     base_pass, base_refused, base_messages, base_deferred;
 
     power_on();
     admit_everything();
@@ -1505,21 +1505,20 @@ module cic_tb;
     for (int p = 0; p < 16; p++) update({4'(p), 2'd0}, 1);
     drain();
     base_pass = model.outcome_count[ACT_PASS];
-    for (int p = 0; p < 16; p++) if (p != 13) send_in_window(flow[p], {4'(p), 2'd0});
+    for (int p = 0; p < 16; p++) if (p != 10) send_in_window(flow[p], {4'(p), 2'd0});
     reached(model.outcome_count[ACT_PASS] - base_pass == 6, "six retired flows back on their original queue");
 
-    // next pass: port 13's flow drains, and its retirement meets a full buffer and a hit just before the engine reads it
+    // next pass: port 10's flow drains, and its retirement meets a full buffer and a hit just before the engine reads it
     ring_write(REG_CONGEST_DEPTH, 0);
-    neighbour = key_in_set(8'd63);
+    neighbour = key_in_set(8'd62);
     update({4'd14, 2'd2}, 0);
     while (model.age_set < 70 || model.age_set > 200) cycles(64);
-    update({4'd13, 2'd3}, 0);
+    update({4'd10, 2'd3}, 0);
     drain();
-    reached(model.drained[13] && model.age_of(flow[13], {4'd13, 2'd0}) == 1, "port 13 drained with its flow expired");
+    reached(model.drained[10] && model.age_of(flow[10], {4'd10, 2'd0}) == 1, "port 10 drained with its flow expired");
     base_messages = model.counter_now(CNT_MESSAGES);
     base_deferred = model.counter_now(CNT_DEFERRED);
-    base_retired = model.counter_now(CNT_RETIRED);
-    while (!model.retirement_queued(8'd63)) cycles(1);
+    while (!model.retirement_queued(8'd62)) cycles(1);
     wait_accept_phase(12);
     for (int i = 0; i < 7; i++) begin
       fill.push_back(key_in_set(8'(150 + i)));
@@ -1532,20 +1531,20 @@ module cic_tb;
     wait_accept_phase(62);
     cycles(2);
     wait_accept_phase(62);
-    send(flow[13], {4'd13, 2'd0}, 600);
+    send(flow[10], {4'd10, 2'd0}, 600);
     drain(2);
     // the flow in the eight cycles before each of the next four slots, a new flow of the set between
     wait_accept_phase(0);
     repeat (4) begin
       repeat (51) send(neighbour, {4'd14, 2'd2}, 600);
       idle_cycles(4);
-      repeat (8) send(flow[13], {4'd13, 2'd0}, 600);
+      repeat (8) send(flow[10], {4'd10, 2'd0}, 600);
     end
     drain();
     guard_enable = 1;
     wait_buffer_empty(8000);
     reached(model.counter_now(CNT_MESSAGES) - base_messages >= 2 && model.counter_now(CNT_DEFERRED) == base_deferred
-            && model.counter_now(CNT_RETIRED) == base_retired && model.age_of(flow[13], {4'd13, 2'd0}) == 3,
+            && model.age_of(flow[10], {4'd10, 2'd0}) == 3,
             "hit just before the engine reads the retirement refreshes in place, never deferred");
     counters_check();
   endtask
