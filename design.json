@@ -10,6 +10,7 @@
     "rtl/cic_hash.sv",
     "rtl/cic_maint.sv",
     "rtl/cic_msg_queue.sv",
+    "rtl/cic_msg_select.sv",
     "rtl/cic_pass_through.sv",
     "rtl/cic_registers.sv",
     "rtl/cic_reset_ctrl.sv",

@@ -124,10 +124,10 @@ The plan
      - ``cim_ready`` cannot be registered like the other ports. With two
        messages queued and ready high on two edges, a registered ready shows
        the first message twice.
-     - ``cim_ready`` goes straight to the queue's count and to the flop that
-       selects between the first two entries, so the port shows the next
-       message right after the transfer. It never reaches ``cim_data`` within
-       one cycle.
+     - ``cim_ready`` selects, in front of the flops, between the prepared
+       take and hold states of the output register and the queue's control,
+       so the port shows the next message right after the transfer. It never
+       reaches ``cim_data`` within one cycle.
      - ``bench run table``: a full message queue, also with ready meeting
        the push. ``bench run workload``: random ready. Sign-off port timing of
        the ``cim_*`` ports.

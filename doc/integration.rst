@@ -134,10 +134,10 @@ BUFx2_ASAP7_75t_R, and outputs drive 5 fF (messages and pause 10 fF, since
 the frame generator sits across the die). The shift mode holds every port,
 functional ones included, to 40% of the 10 ns shift period.
 
-Every input goes straight into a flop and every output comes from a flop.
-``cim_valid`` and ``cim_data`` pass one 2:1 select after their flops, whose
-control is itself a flop, so no path runs from a block input to a block output
-within one cycle. A frame generator that holds ``cim_ready`` high takes one
+Every output comes straight from a flop, and every input except ``cim_ready``
+goes straight into one. ``cim_ready`` selects the next state of the message
+queue's output register within its cycle, so no path runs from a block input to
+a block output within one cycle. A frame generator that holds ``cim_ready`` high takes one
 message per cycle. ``desc_out_valid`` has no ready, since the TM reserves the
 slot eight cycles after it hands a descriptor over.
 

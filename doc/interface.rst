@@ -136,9 +136,10 @@ Ports
      -
      - scan chains; ``scan_out`` is 0 in the RTL, chains are stitched after placement
 
-Every output is driven from a flip-flop, and every input goes into one. The
-message outputs alone pass one 2:1 select after their flip-flops, whose control
-is itself a flip-flop loaded from ``cim_ready`` (see `Message queue`_).
+Every output is driven straight from a flip-flop, and every input except
+``cim_ready`` goes straight into one. ``cim_ready`` selects the next state of the
+message queue's output register and control within its own cycle (see
+`Message queue`_).
 
 Fields
 ------
@@ -301,7 +302,7 @@ both equal the descriptor's. Two descriptors with one key and different queues
 Count-min sketch
 ~~~~~~~~~~~~~~~~
 
-Each row has 1,024 16-bit counters. A descriptor adds
+The sketch has five rows (``SKETCH_ROWS`` = 5), each of 1,024 16-bit counters. A descriptor adds
 ``ceil(length / 2**UNIT_SHIFT)`` to counter ``ROW_INDEX[r]`` of every row,
 saturating at 65,535. Its estimate is the minimum over the rows of the counter
 values after its own addition. Every descriptor accepted earlier, and every
@@ -443,13 +444,21 @@ Message queue
 Messages wait in an 8-entry queue in order. A message is dropped and counted in
 ``MSG_DROPPED`` if the queue holds 8 messages at the edge before its push,
 whatever ``cim_ready`` does in that cycle. A message caused by a descriptor
-accepted at edge 0 is pushed at edge 7; ``cim_valid`` is high after edge 7 if
+accepted at edge 0 is pushed at edge 7, and ``cim_valid`` is high after edge 7 if
 the queue was empty. The head is taken at an edge where ``cim_valid`` and
 ``cim_ready`` are both high, and the next message is on ``cim_valid`` and
 ``cim_data`` right after that edge. So a frame generator that holds ready high
-takes one message per cycle and never sees one twice. ``cim_ready`` reaches only
-the queue's count and a select flip-flop, never the 144-bit entry registers,
-which keeps its path within the 413 ps that its 500 ps budget leaves.
+takes one message per cycle and never sees one twice.
+
+The head sits in the output register that drives ``cim_valid`` and ``cim_data``,
+and the messages behind it in a seven-entry circular buffer that never shifts.
+A take loads the message at the buffer's read pointer into the output register.
+For the output register and the queue's count and pointers, the next state
+after a take and the next state after a hold are both prepared from
+flip-flops, and ``cim_ready`` chooses between them in a 2:1 select in front of
+the flip-flops. Its path is a buffer tree and that select, within the 413 ps
+that its 500 ps budget leaves. With one message queued, a take and a push at
+the same edge put the pushed message straight into the output register.
 
 Pause
 ~~~~~

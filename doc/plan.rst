@@ -522,9 +522,9 @@ Timing budgets
 --------------
 
 The design is one flat level, so there is no hierarchy to time flat. Sign-off
-reads the whole layout at once. Every input goes straight into a flop and every
-output comes from a flop, except ``cim_valid`` and ``cim_data``, which pass one
-2:1 select after their flops. So each port budget is a flop-to-pin path.
+reads the whole layout at once. Every output comes straight from a flop and
+every input except ``cim_ready`` goes straight into one, so each port budget is
+a flop-to-pin path.
 Port delays count from the mean clock arrival at the registers, and every input
 is driven by BUFx2_ASAP7_75t_R in the constraints.
 
@@ -566,17 +566,16 @@ take well under 100 ps at SS, so every budget has room.
 
 ``cim_ready`` is the one input that must act in its own cycle. With two
 messages queued and ready high on two edges, a registered ready would show the
-first message twice. So the port is driven from the first two queue entries
-through one 2:1 select whose control is a flop. At an edge where ``cim_valid``
-and ``cim_ready`` are both high, that flop switches the port to the next entry
-at once, and the entries shift down one at the following edge. ``cim_ready``
-itself reaches only the queue's count and the select flop, a few gates inside
-its 413 ps. On the output side the select flop fans out to 145 selects. A
-two-level buffer tree and the select take about 115 ps at SS in our estimate
-(LVT, wires lumped), which with the flop's clock-to-output stays well inside
-the 413 ps that ``cim_data`` has. A select driven by the pin itself would not
-work, because ``cim_ready`` to ``cim_data`` would then cross the block in one
-cycle, and the two 500 ps budgets add up to more than the 941 ps period.
+first message twice. So ``cim_valid`` and ``cim_data`` come straight from the
+output register that holds the head, and the messages behind it wait in a
+seven-entry circular buffer that never shifts. For the output register and the
+queue's count and pointers, the next state after a take and after a hold are
+both prepared from flops, and ``cim_ready`` picks one in a 2:1 select in front
+of the flops. Its path is a buffer tree over about 170 selects and that select,
+inside the 413 ps that its budget leaves. A select after the flops, driven by
+the pin, would not work, because ``cim_ready`` to ``cim_data`` would then cross
+the block in one cycle, and the two 500 ps budgets add up to more than the
+941 ps period.
 
 Inside the block, the two one-cycle loops (the sketch add and the table's
 insert-to-lookup compare) are the paths that no further register can cut, so

@@ -1,6 +1,6 @@
 // Congestion isolation classifier, top level
 module cic #(
-  parameter int SKETCH_ROWS = 4
+  parameter int SKETCH_ROWS = 5
 ) (
   input  logic         clk,
   input  logic         rst_n,

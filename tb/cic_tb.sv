@@ -7,7 +7,7 @@ module cic_tb;
   import cic_model_pkg::*;
 
   // Must follow the default of the top's SKETCH_ROWS, which the bench may not override
-  localparam int SKETCH_ROWS = 4;
+  localparam int SKETCH_ROWS = 5;
 
   localparam bit [1:0] RING_READ     = 2'd0;
   localparam bit [1:0] RING_WRITE    = 2'd1;
