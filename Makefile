@@ -33,7 +33,7 @@ early: build/cic/4_place.odb
 	$(SIGNOFF) run signoff/cic.toml -j $(SIGNOFF_CORES) --early build/cic/4_place.odb --out build/signoff/early
 
 # CI: the RTL checks, the four-state check, the flow through placement and its checks
-CI_STEPS ?= bench mutants xprop xprop-selftest ci-place early check-floorplan-selftest
+CI_STEPS ?= bench coverage mutants xprop xprop-selftest ci-place early check-floorplan-selftest
 ci:
 	scripts/ci.sh $(CI_STEPS)
 

@@ -126,8 +126,13 @@ set bank_master [$db findMaster fakeregfile_128x64]
 set bank_width [expr {[$bank_master getWidth] / 1e3}]
 set bank_height [expr {[$bank_master getHeight] / 1e3}]
 set channel $::env(SKETCH_CHANNEL)
+set pair_width [expr {2 * $bank_width + $channel}]
 set rows [expr {[llength $sketch_banks] / 2}]
-set band_width [expr {$rows * (2 * $bank_width + $channel)}]
+set band_rows [expr {min($rows, $::env(BAND_ROWS))}]
+if {$rows - $band_rows > 1} {
+  utl::error FLW 8 "$rows sketch rows: the north strip holds one pair beyond the band"
+}
+set band_width [expr {$band_rows * $pair_width}]
 set band_x [expr {$core_x0 + ($core_width - $band_width) / 2}]
 set band_y [expr {$core_y0 + ($core_height - $bank_height) / 2}]
 set band_limit [expr {$table_y - $::env(BAND_CLEARANCE) - $bank_height}]
@@ -138,11 +143,28 @@ set band_y [expr {floor(($band_y - $core_y0) / $row_height) * $row_height + $cor
 if {$band_x - $halo < $core_x0 + $edge_strip || $band_y < $core_y0 + $::env(BAND_CLEARANCE)} {
   utl::error FLW 5 "the sketch band does not fit the core"
 }
-for {set row 0} {$row < $rows} {incr row} {
-  set x [expr {$band_x + $row * (2 * $bank_width + $channel)}]
+for {set row 0} {$row < $band_rows} {incr row} {
+  set x [expr {$band_x + $row * $pair_width}]
   place_block [lindex $sketch_banks [expr {2 * $row}]] $x $band_y MY
   place_block [lindex $sketch_banks [expr {2 * $row + 1}]] [expr {$x + $bank_width + $channel}] $band_y R0
 }
+
+# A fifth row stands flush north, midway between the gradient store and the
+# table pair, so that the gradient logic has the west part of the strip under
+# the depth pins, and the hashes and the table's compare logic the east part.
+if {$rows > $band_rows} {
+  set free_x0 [expr {$core_x0 + $edge_strip + [$gradient_master getWidth] / 1e3}]
+  set x [expr {($free_x0 + $table_west_x - $pair_width) / 2}]
+  set x [expr {round($x / $site_width) * $site_width}]
+  set y [expr {$core_y1 - $bank_height}]
+  if {$x - $halo < $free_x0 + $halo || $x + $pair_width + $halo > $table_west_x - $halo ||
+      $y < $band_y + $bank_height + $::env(BAND_CLEARANCE)} {
+    utl::error FLW 9 "the fifth sketch row does not fit the north strip"
+  }
+  place_block [lindex $sketch_banks end-1] $x $y MY
+  place_block [lindex $sketch_banks end] [expr {$x + $bank_width + $channel}] $y R0
+}
+
 set core [$block getCoreArea]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -214,11 +236,14 @@ spread_pins {clk rst_n} [expr {$centre - 0.5}] [expr {$centre + 0.5}] $die_y1
 spread_pins $descriptor_pins [expr {$centre + 2}] [expr {$core_x1 - $edge_strip}] $die_y1
 
 # South: the descriptor, message and pause outputs stand close together
-# under the centre, since the message outputs leave only 413 ps after their
-# select. Each core chain's ports stand at the middle of its strip of the
-# core, the ring chain's at the west end, scan_en at the centre.
-set outputs [concat [port_bits desc_out_valid] [port_bits desc_out_data*] \
-  [port_bits cim_valid] cim_ready [port_bits cim_data*] [port_bits pause_xoff*]]
+# under the centre. cim_ready stands amid the cim_data pins, because it
+# selects the next state of the message output register in the 413 ps that
+# its budget leaves. Each core chain's ports stand at the middle of its strip
+# of the core, the ring chain's at the west end, scan_en at the centre.
+set message_bits [port_bits cim_data*]
+set half [expr {[llength $message_bits] / 2}]
+set outputs [concat [port_bits desc_out_valid] [port_bits desc_out_data*] [port_bits cim_valid] \
+  [lrange $message_bits 0 [expr {$half - 1}]] cim_ready [lrange $message_bits $half end] [port_bits pause_xoff*]]
 set pitch $::env(SOUTH_PIN_PITCH)
 set start [expr {$centre - [llength $outputs] * $pitch / 2}]
 set targets {}

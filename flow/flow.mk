@@ -2,9 +2,19 @@
 
 BUILD_DIR ?= build/cic
 THREADS ?= 8
-SKETCH_ROWS ?= 4
 
-export BUILD_DIR THREADS SKETCH_ROWS
+# Sketch rows: the default in the RTL, which sign-off elaborates as well.
+# Another count gives a trial netlist, which ci-place refuses.
+override RTL_SKETCH_ROWS := $(shell sed -n 's/^ *parameter int SKETCH_ROWS = \([0-9][0-9]*\).*/\1/p' rtl/cic.sv)
+ifeq ($(RTL_SKETCH_ROWS),)
+  $(error no SKETCH_ROWS default found in rtl/cic.sv)
+endif
+SKETCH_ROWS ?= $(RTL_SKETCH_ROWS)
+ifneq ($(SKETCH_ROWS),$(RTL_SKETCH_ROWS))
+  $(warning SKETCH_ROWS=$(SKETCH_ROWS) overrides the RTL default of $(RTL_SKETCH_ROWS): a trial build)
+endif
+
+export BUILD_DIR THREADS SKETCH_ROWS RTL_SKETCH_ROWS
 export FLOW_DIR := flow
 export SDC_FUNC := constraints/cic_func.sdc
 export SDC_SHIFT := constraints/cic_shift.sdc
@@ -26,6 +36,7 @@ export AREA_ALLOWANCE ?= 0.30
 export CORE_MARGIN := 1.08
 export PASS_STRIP := 20
 export SKETCH_CHANNEL := 18
+export BAND_ROWS := 4
 export TABLE_CHANNEL := 20
 export BAND_CLEARANCE := 10
 export MACRO_HALO := 2.0
@@ -54,14 +65,19 @@ OPENROAD := openroad -no_init -no_splash -exit
 LOGS := $(BUILD_DIR)/logs
 CONSTRAINTS := $(SDC_FUNC) constraints/cic_common.sdc
 
-.PHONY: synth floorplan pdn place ci-place check-floorplan check-floorplan-selftest power-sources congestion
+.PHONY: synth floorplan pdn place ci-place check-floorplan check-floorplan-selftest power-sources congestion rtl-rows FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 place: $(BUILD_DIR)/4_place.odb
 
-$(BUILD_DIR)/1_synth.v: $(RTL_FILES) flow/synth.tcl flow/abc_delay.script flow/unit_report.py
+# Rebuilt when the row count changes
+$(BUILD_DIR)/sketch_rows: FORCE
+	@mkdir -p $(BUILD_DIR)
+	@echo $(SKETCH_ROWS) | cmp -s - $@ || echo $(SKETCH_ROWS) > $@
+
+$(BUILD_DIR)/1_synth.v: $(RTL_FILES) $(BUILD_DIR)/sketch_rows flow/synth.tcl flow/abc_delay.script flow/unit_report.py
 	@mkdir -p $(LOGS)
 	/usr/bin/time -f '%e s' -o $(LOGS)/1_synth.time yosys -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; false)
 	python3 flow/unit_report.py $(BUILD_DIR)/reports/synth_units.json > $(BUILD_DIR)/reports/synth_units.txt
@@ -84,8 +100,13 @@ congestion: $(BUILD_DIR)/4_place.odb flow/congestion.tcl
 	$(OPENROAD) flow/congestion.tcl > $(LOGS)/congestion.log 2>&1 || (tail -20 $(LOGS)/congestion.log; false)
 	grep -E 'GRT-0096|Total|M[1-9] ' $(LOGS)/congestion.log | tail -12
 
+# CI builds the row count of the RTL only
+rtl-rows:
+	@test $(SKETCH_ROWS) -eq $(RTL_SKETCH_ROWS) || \
+	  { echo "FAIL SKETCH_ROWS=$(SKETCH_ROWS), but the RTL default is $(RTL_SKETCH_ROWS)"; exit 1; }
+
 # CI gate: constraints in both modes, macros, supply pins, then the floorplan
-ci-place: $(BUILD_DIR)/4_place.odb
+ci-place: rtl-rows $(BUILD_DIR)/4_place.odb
 	for mode in func shift; do \
 	  SDC_MODE=constraints/cic_$$mode.sdc $(OPENROAD) flow/ci_checks.tcl > $(LOGS)/ci_$$mode.log 2>&1 \
 	    || { grep -E 'FAIL|ERROR|Warning' $(LOGS)/ci_$$mode.log | head -40; exit 1; }; \
@@ -100,7 +121,8 @@ check-floorplan: $(BUILD_DIR)/4_place.odb
 	grep -E '^(PASS|FAIL|[0-9]+ passed)|ERROR' $(LOGS)/check_floorplan.log || true; exit $$status
 
 # The check must pass the flow's database and fail each bad case in tests/cases
-FLOORPLAN_CASES := floorplan_turned_macro:macro_orientation floorplan_moved_pin:pins
+FLOORPLAN_CASES := floorplan_turned_macro:macro_orientation floorplan_moved_pin:pins \
+  $(if $(filter 5,$(SKETCH_ROWS)),floorplan_sunk_north_pair:north_macros floorplan_cell_in_north_halo:halos)
 check-floorplan-selftest: $(BUILD_DIR)/4_place.odb
 	@mkdir -p $(BUILD_DIR)/selftest
 	@passed=0; failed=0; \

@@ -13,8 +13,7 @@ foreach {cell port} {TIEHIx1 H TIELOx1 L} {
 
 # Regions from the data flow
 # The pass-through stages stand in the strips along the west and east edges,
-# found from the ports through any inverter or buffer. The message queue sits
-# in the south strip under its pins, since its outputs leave 413 ps.
+# found from the ports through any inverter or buffer.
 set block [ord::get_db_block]
 proc through_inverters {net direction} {
   while {$net ne "NULL"} {
@@ -62,32 +61,54 @@ foreach bterm [$block getBTerms] {
 make_region pass_west [$core xMin] [$core yMin] [expr {[$core xMin] + $strip}] [$core yMax] $west_stage
 make_region pass_east [expr {[$core xMax] - $strip}] [$core yMin] [$core xMax] [$core yMax] $east_stage
 
-set band_bottom [$core yMax]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
-    set band_bottom [expr {min($band_bottom, [[$inst getBBox] yMin])}]
-  }
-}
-set pin_x {}
-foreach bterm [$block getBTerms] {
-  if {[string match cim_* [$bterm getName]]} {
-    lappend pin_x [[lindex [$bterm getBPins] 0] getBBox] 
-  }
-}
+# Message queue, under its pins at the south edge
+# cim_ready selects the next state of the output register and the queue
+# control in the 413 ps that its budget leaves, so every cell in its fanout
+# goes into a strip along the edge. The buffer entries stand right behind it.
+# Global placement keeps every other cell out of a region, so each region is
+# only as deep as its own cells need at the placement density.
 set queue_x0 [$core xMax]
 set queue_x1 [$core xMin]
-foreach box $pin_x {
-  set queue_x0 [expr {min($queue_x0, [$box xMin])}]
-  set queue_x1 [expr {max($queue_x1, [$box xMax])}]
-}
-set queue {}
-foreach inst [$block getInsts] {
-  if {[string match u_msg_queue.* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
-    lappend queue $inst
+foreach bterm [$block getBTerms] {
+  if {[string match cim_* [$bterm getName]]} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set queue_x0 [expr {min($queue_x0, [$box xMin])}]
+    set queue_x1 [expr {max($queue_x1, [$box xMax])}]
   }
 }
-make_region message_queue [expr {max([$core xMin] + $strip, $queue_x0 - $::env(QUEUE_MARGIN) * $dbu)}] [$core yMin] \
-  [expr {min([$core xMax] - $strip, $queue_x1 + $::env(QUEUE_MARGIN) * $dbu)}] [expr {$band_bottom - round($::env(MACRO_HALO) * $dbu)}] $queue
+set queue_x0 [expr {max([$core xMin] + $strip, $queue_x0 - round($::env(QUEUE_MARGIN) * $dbu))}]
+set queue_x1 [expr {min([$core xMax] - $strip, $queue_x1 + round($::env(QUEUE_MARGIN) * $dbu))}]
+
+proc region_depth {insts width} {
+  set area 0
+  foreach inst $insts {
+    set area [expr {$area + [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+  }
+  set row [[lindex [[ord::get_db_block] getRows] 0] getBBox]
+  set depth [expr {$area / $width / $::env(PLACE_DENSITY)}]
+  return [expr {int(ceil($depth / [$row dy])) * [$row dy]}]
+}
+
+set selected {}
+foreach cell [get_fanout -from [get_ports cim_ready] -only_cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {$inst ne "NULL"} {
+    lappend selected $inst
+  }
+}
+set entries {}
+foreach inst [$block getInsts] {
+  if {[string match u_msg_queue.* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]] && $inst ni $selected} {
+    lappend entries $inst
+  }
+}
+set output_top [expr {[$core yMin] + [region_depth $selected [expr {$queue_x1 - $queue_x0}]]}]
+set entries_top [expr {$output_top + [region_depth $entries [expr {$queue_x1 - $queue_x0}]]}]
+make_region queue_output $queue_x0 [$core yMin] $queue_x1 $output_top $selected
+make_region queue_entries $queue_x0 $output_top $queue_x1 $entries_top $entries
+utl::info FLW 41 [format "%d cells selected by cim_ready up to %.2f um, %d entry flops up to %.2f um" \
+  [llength $selected] [expr {($output_top - [$core yMin]) / double($dbu)}] \
+  [llength $entries] [expr {($entries_top - [$core yMin]) / double($dbu)}]]
 
 global_placement -timing_driven -skip_io -density $::env(PLACE_DENSITY) -pad_left 1 -pad_right 1
 

@@ -34,13 +34,32 @@ foreach lib [concat $cell_libs $macro_libs] {
 }
 
 # Elaborate, one module per instance
-read_slang --keep-hierarchy --top cic -G SKETCH_ROWS=$::env(SKETCH_ROWS) {*}$::env(RTL_FILES)
+# The RTL's parameter defaults stand, except in a trial of another row count.
+set parameters {}
+if {$::env(SKETCH_ROWS) != $::env(RTL_SKETCH_ROWS)} {
+  lappend parameters -G SKETCH_ROWS=$::env(SKETCH_ROWS)
+}
+read_slang --keep-hierarchy --top cic {*}$parameters {*}$::env(RTL_FILES)
 hierarchy -check -top cic
 
 # The top's own instances are the units, counted before flattening
 foreach unit [split [string trim [tee -q -s result.string select -list-mod cic/c:* %M]] "\n"] {
   if {[string match *\$* $unit]} {
     setattr -mod -set keep_hierarchy 1 $unit
+  }
+}
+
+# Modules built more than once (sketch rows and banks, clock gates,
+# synchronizers) keep their hierarchy until the netlist is mapped. Flattened,
+# equal registers of the copies would be merged into one that drives every
+# copy, such as one increment register for all the sketch rows.
+set copies {}
+foreach module [split [string trim [tee -q -s result.string select -list-mod *]] "\n"] {
+  dict incr copies [lindex [split $module \$] 0]
+}
+dict for {source count} $copies {
+  if {$count > 1} {
+    setattr -mod -set keep_hierarchy 1 $source\$*
   }
 }
 

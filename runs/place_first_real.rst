@@ -67,8 +67,11 @@ spread the select to its 145 loads (140 ps), the AND2/AOI21 select (65 ps),
 three wire buffers (88 ps) and the port buffer (50 ps), against the 413 ps
 that the 500 ps budget leaves. Replicating ``taken`` in the RTL, one copy for
 each 16 bits, would take most of the 140 ps off. The worst
-register-to-register path was the sketch row's one-cycle loop
-(``s4_counter``), at +1.3 ps before repair.
+register-to-register path ended at row 2's ``s4_counter``, at +1.3 ps before
+repair. It was not the row's own loop, as we first read it, but started at
+an ``s3_increment`` register that synthesis had merged across the four rows,
+with about 520 ps of wire buffers on the way. The record of the five-row
+placement describes the fix.
 
 Congestion and checks
 ---------------------
@@ -79,6 +82,14 @@ beside the message queue's region south of the band, where its eight 144-bit
 entries shift. Widening that region from 10 to 30 um beside its pins made it
 worse (2,802 edges, 39.8% used, WNS +2.3 ps), so it stays at 10 um. The
 queue's overflow is open and must be settled before routing.
+
+Later runs corrected two points. Global placement keeps every other cell out
+of a region, so the queue's region held little but the queue's own flops,
+and the logic between them crowded the rows around it. A wider region was
+worse most likely for that reason. And this estimate stopped after 10 rip-up
+rounds, with other layer adjustments than the route after the tree, which
+found no overflow on this placement.
+
 ``ci-place`` passes: both modes' constraints, macros, supply pins and the 10
 floorplan and scan checks, and ``check-floorplan-selftest`` refuses both bad
 cases.

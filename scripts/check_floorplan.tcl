@@ -59,8 +59,9 @@ proc macros_of {master_name} {
 set banks [macros_of fakeregfile_128x64]
 set tables [macros_of fakeram_256x64]
 set stores [macros_of fakeregfile_64x64]
-check macro_count [expr {[llength $banks] % 2 == 0 && [llength $banks] >= 6 && [llength $tables] == 2 && [llength $stores] == 1}] \
-  "[llength $banks] sketch banks, [llength $tables] table banks, [llength $stores] gradient store"
+set rows $::env(SKETCH_ROWS)
+check macro_count [expr {$rows >= 3 && $rows <= 5 && [llength $banks] == 2 * $rows && [llength $tables] == 2 && [llength $stores] == 1}] \
+  "[llength $banks] sketch banks for $rows rows, [llength $tables] table banks, [llength $stores] gradient store"
 
 set wrong {}
 foreach inst $banks expected [lrepeat [expr {[llength $banks] / 2}] MY R0] {
@@ -76,32 +77,54 @@ foreach inst [concat $tables $stores] expected {MY R0 MY} {
 check macro_orientation [expr {[llength $wrong] == 0}] \
   [expr {[llength $wrong] ? [join $wrong ", "] : "pin edges face their logic"}]
 
-# Band: one height, 18 um channels inside a row, rows back to back
+# Band: one height, 18 um channels inside a row, rows back to back. A fifth
+# pair stands apart in the north strip, with its own channel.
+set band_rows [expr {min([llength $banks] / 2, $::env(BAND_ROWS))}]
+set band [lrange $banks 0 [expr {2 * $band_rows - 1}]]
+set north_pair [lrange $banks [expr {2 * $band_rows}] end]
 set problems {}
-for {set index 0} {$index < [llength $banks]} {incr index} {
-  set box [[lindex $banks $index] getBBox]
-  if {[$box yMin] != [[[lindex $banks 0] getBBox] yMin]} {
-    lappend problems "[[lindex $banks $index] getName] off the band"
+for {set index 0} {$index < [llength $band]} {incr index} {
+  set box [[lindex $band $index] getBBox]
+  if {[$box yMin] != [[[lindex $band 0] getBBox] yMin]} {
+    lappend problems "[[lindex $band $index] getName] off the band"
   }
-  if {$index + 1 < [llength $banks]} {
-    set gap [um [expr {[[[lindex $banks [expr {$index + 1}]] getBBox] xMin] - [$box xMax]}]]
+  if {$index + 1 < [llength $band]} {
+    set gap [um [expr {[[[lindex $band [expr {$index + 1}]] getBBox] xMin] - [$box xMax]}]]
     set expected [expr {$index % 2 == 0 ? $::env(SKETCH_CHANNEL) : 0}]
     if {abs($gap - $expected) > 0.1} {
-      lappend problems [format "gap %.2f um after %s" $gap [[lindex $banks $index] getName]]
+      lappend problems [format "gap %.2f um after %s" $gap [[lindex $band $index] getName]]
     }
   }
 }
+if {[llength $north_pair]} {
+  lassign $north_pair west east
+  set gap [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+  if {[[$west getBBox] yMin] != [[$east getBBox] yMin] || abs($gap - $::env(SKETCH_CHANNEL)) > 0.1} {
+    lappend problems [format "north pair %.2f um apart or not level" $gap]
+  }
+}
 check sketch_band [expr {[llength $problems] == 0}] \
-  [expr {[llength $problems] ? [join $problems ", "] : "[expr {[llength $banks] / 2}] facing pairs, back to back"}]
+  [expr {[llength $problems] ? [join $problems ", "] : "$band_rows facing pairs back to back, [llength $north_pair] banks in the north strip"}]
 
 set problems {}
-foreach inst [concat $tables $stores] {
+foreach inst [concat $tables $stores $north_pair] {
   if {[um [expr {[$core yMax] - [[$inst getBBox] yMax]}]] > 0.1} {
     lappend problems "[$inst getName] not at the north edge"
   }
 }
 if {[[[lindex $tables 0] getBBox] xMin] < [[[lindex $stores 0] getBBox] xMax]} {
   lappend problems "table banks west of the gradient store"
+}
+if {[llength $north_pair]} {
+  set west_gap [um [expr {[[[lindex $north_pair 0] getBBox] xMin] - [[[lindex $stores 0] getBBox] xMax]}]]
+  set east_gap [um [expr {[[[lindex $tables 0] getBBox] xMin] - [[[lindex $north_pair 1] getBBox] xMax]}]]
+  if {min($west_gap, $east_gap) < 2 * $::env(MACRO_HALO) - 0.1} {
+    lappend problems [format "north pair not between the gradient store and the tables (%.2f and %.2f um)" $west_gap $east_gap]
+  }
+  set clearance [um [expr {[[[lindex $north_pair 0] getBBox] yMin] - [[[lindex $band 0] getBBox] yMax]}]]
+  if {$clearance < $::env(BAND_CLEARANCE) - 0.1} {
+    lappend problems [format "north pair %.2f um above the band" $clearance]
+  }
 }
 foreach inst $macros {
   set box [$inst getBBox]
@@ -113,7 +136,7 @@ foreach inst $macros {
   }
 }
 check north_macros [expr {[llength $problems] == 0}] \
-  [expr {[llength $problems] ? [join $problems ", "] : "table pair and gradient store flush north, strips clear"}]
+  [expr {[llength $problems] ? [join $problems ", "] : "[expr {[llength $north_pair] ? "table pair, gradient store and fifth row" : "table pair and gradient store"}] flush north, strips clear"}]
 
 # Keep-outs: no cell inside a macro's halo
 set halo [expr {round($::env(MACRO_HALO) * $dbu) - 1}]
