@@ -318,7 +318,7 @@ signal over the block.
 
 In a hierarchy the IR-drop limit is shared out between the levels, since their
 drops add. The block's limit is 3% of the supply per rail, measured from the
-bump pads down to the cell rails, with 2 mW taken for each of the 11 macros.
+bump pads down to the cell rails, with 2 mW taken for each of the 13 macros.
 Everything ahead of the pads (package, bumps, redistribution and any top-level
 grid between a bump and the block's straps) comes on top of the block's drop.
 So the chip's own share is its total limit less the block's 3%. If the chip

@@ -14,7 +14,7 @@ frame generator. The block also drives XOFF/XON for the isolation priority of
 the 16 ports. The chip has sixteen copies, one per pipe.
 
 It is one flat hardened block in ASAP7, clocked at 1.0625 GHz (941 ps) at SS,
-0.63 V, 100 C, with about 50,000 standard cells and 11 SRAM macros. A
+0.63 V, 100 C, with about 50,000 standard cells and 13 SRAM macros (five sketch rows). A
 neighbour's 576-bit ingress-to-buffer bus crosses it from west to east through
 two register stages. Everything visible at the ports and registers is fixed in
 the *Interface specification*, which wins over this plan where the two differ.
@@ -35,7 +35,7 @@ Units
      - four H3 hashes of the 128-bit flow key (10-bit counter index per sketch
        row), the 24-bit signature and the 8-bit table set, from fixed matrices
    * - ``cic_sketch``
-     - ``SKETCH_ROWS`` rows (4 planned, 3 to 5 accepted) of 1,024 16-bit
+     - ``SKETCH_ROWS`` rows (5, chosen at the first synthesis from the 3 to 5 accepted) of 1,024 16-bit
        counters, each row two 128x64 banks with its own read-modify-write
        pipeline and forwarding, the sweep, and the minimum over the rows
    * - ``cic_table``
@@ -349,14 +349,20 @@ an XOR2xp5 0.131), take 3,952 um². With the 3,886 um² of macros that is 11,191
 um², and at 53% utilization the core needs 11,191 / 0.53 = 21,115 um². At
 1.6:1 the height is sqrt(21,115 / 1.6) = 114.9 um and the width 183.8 um.
 
-Rounded up to whole rows (0.27 um) and sites (0.054 um), the core is 426 rows,
-or 115.02 um, by 3,408 sites, or 184.032 um. The width is also a whole number
-of M3 and M5 tracks. Utilization comes to 11,191 / 21,167 = 52.9%, and the
-taps add about half a percent. The outline is fixed from the measured cell area
-at the first full synthesis, which also sets ``SKETCH_ROWS`` to come nearest
-50,000 cells, and this section will be updated then. From then on the floorplan
-script computes it the same way, from the synthesized cell area with 15% added
-for the tree, repeaters and repair, and rounds the height to pairs of rows.
+Rounded up to whole rows (0.27 um) and sites (0.054 um), this estimate gives
+426 rows, or 115.02 um, by 3,408 sites, or 184.032 um.
+
+The first full synthesis measured more. At four sketch rows sign-off's size
+check counted 41,999 logic cells, and a fifth row (45,851 logic cells, 47,999
+cells with buffers and 10,934 flops) comes nearest the planned 50,000, so
+``SKETCH_ROWS`` is 5 and the block has 13 macros. The scan netlist measures
+7,647 um² of cells and 4,448 um² of macros. The floorplan script adds 30% to
+the cell area for the tree, repeaters, repair and hold buffers, and at 53% and
+1.6:1 gets a core of 207.36 x 129.60 um, rounded to pairs of rows. (A 15%
+allowance was tried first, and placement alone filled that outline to 53.8%.)
+The placed design fills 49.8% of the core. The derivations below use the first
+estimate's 184 x 115 um where they were made before the measurement, and still
+hold in the larger core.
 
 Floorplan
 ---------
@@ -381,7 +387,7 @@ middle, and leave from the output register at the south edge.
 The macro band
 ~~~~~~~~~~~~~~
 
-The eight sketch banks form one band across the middle. The two banks of a row
+The eight banks of rows 0 to 3 form one band across the middle. The two banks of a row
 face each other across a channel of 18 um that holds that row's pipeline. The
 west bank of each pair is mirrored, so that both pin edges face the channel.
 Neighbouring pairs stand back to back with their pinless edges abutted.
@@ -401,9 +407,10 @@ edge in the west, by the depth-update pins. The table pair is 2 x 16.72 + 20 =
 keep 10 um of rows between them and the band, so the band cannot sit at the
 centre of a 115 um core (40.7 um up). It moves south until its top is
 115.02 - 42 - 10 = 63.0 um up, so its banks stand about 29 to 63 um above the
-south edge, and the south strip is about 29 um tall. A fifth sketch row, if
-synthesis calls for one, goes between the gradient RAM and the table pair in
-the north strip. Channels narrower than 14 um get their taps from our own
+south edge, and the south strip is about 29 um tall. The fifth sketch row stands
+flush with the north edge midway between the gradient RAM and the table pair,
+its banks facing each other across their own 18 um channel like the band's
+pairs. Channels narrower than 14 um get their taps from our own
 script, since the stock tap placement leaves gaps there.
 
 Pass-through
@@ -496,7 +503,7 @@ The grid is fed from bumps on a 40 um pitch over the block, VDD and VSS
 alternating, each modelled as a 16 um pad of source points on the top straps.
 Each bump then serves 2 x 40 x 40 = 3,200 um².
 
-The static drop is estimated for 50 mW in the block, of which the 11 macros
+The static drop is estimated for 50 mW in the block, of which the macros (11 in this estimate, 13 as built)
 take 2 mW each, at the typical corner (0.70 V), against 3% per rail, or 21 mV.
 
 - The block draws 50 / 0.70 = 71 mA, or 3.4 uA/um² over 21,167 um², so each
