@@ -42,3 +42,10 @@ include flow/flow.mk
 -include model/murphi/model.mk
 -include tests/xprop/xprop.mk
 -include tests/scan/scan.mk
+
+# Picture of the placed design for the README (runs/place.png): flops coloured by unit, logic grey, macros dark grey
+PICTURE_DB ?= build/cic/4_place.odb
+.PHONY: layout-picture
+layout-picture: $(PICTURE_DB)
+	PICTURE_DB=$(PICTURE_DB) PICTURE_BOXES=build/picture_boxes.txt openroad -no_init -no_splash -exit scripts/layout_picture.tcl > build/picture.log 2>&1
+	PICTURE_BOXES=build/picture_boxes.txt PICTURE_PNG=runs/place.png python3 scripts/layout_picture.py
