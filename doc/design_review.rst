@@ -90,7 +90,7 @@ The plan
        synchronized reset. The minimum reset length counts the gates' latches.
      - ``bench run ring``: reset values read straight after reset.
        ``bench run reset_random``: both resets from a random start. Four-state
-       check, ``make xprop`` (planned): no control output unknown after reset
+       check, ``make xprop`` (in CI): no control output unknown after reset
        from an all-unknown start.
    * - R7
      - high
@@ -102,8 +102,10 @@ The plan
        back to back, 142.88 um in all. The table pair and the gradient RAM
        stand flush with the north edge, and a fifth row goes to the north
        strip.
-     - ``placed run`` (planned), with the floorplan check
-       ``make check-floorplan`` (planned) in CI.
+     - Placed run with five rows (``runs/place_five_rows.rst``): the band of
+       four pairs is 138.88 um wide in a 207.36 um core, and the fifth pair
+       stands in the north strip. The floorplan check and its self-test in
+       CI. The routed run (planned) will show it routes.
    * - R8
      - medium
      - A core reset alone in traffic. The registered ready fell about three
@@ -138,9 +140,12 @@ The plan
        block needs at SS. The outline and the row count were derived from the
        wrong total.
      - Only control state is reset. The repeaters are counted, and the
-       outline becomes about 184 x 115 um.
-     - ``synthesis run`` (planned): cells by unit, which fix the outline and
-       ``SKETCH_ROWS``. ``placed run`` (planned): utilization.
+       outline becomes about 184 x 115 um. The first synthesis then measured
+       more (about 48,000 cells and 10,900 flops at five rows), and the
+       outline was set from it.
+     - Synthesis and placed runs (``runs/place_five_rows.rst``): cells by
+       unit, logic cells 45,851 against the planned 50,000, a 207.36 x
+       129.60 um core filled to 49.8% after placement.
    * - R11
      - low
      - A macro clock advance of 80 to 120 ps at every corner cannot be built,
