@@ -25,7 +25,7 @@ the first column.
      - -313.9
      - -28,861
      - not timed
-     - 738 (estimate)
+     - not run
      - not run
      - core 189.22 x 118.26 um
    * - four rows, regions, packed pins, repair, 30% allowance (place_first_real)
@@ -33,25 +33,41 @@ the first column.
      - +10.7
      - 0
      - not timed
-     - 738 (estimate)
+     - 738 (10 rounds, other settings)
      - not run
      - core 196.99 x 123.12 um, 49.9%
-   * - four rows, clock tree and global route (route_four_rows)
+   * - four rows, clock tree with the macro branch, repair (cts_four_rows)
+     - clock tree
+     - -67.3
+     - -788
+     - FF after repair at 6 ps margin; 3,832 hold buffers (3.14%)
+     - not run
+     - not run
+     - macro lead 112 to 144 ps at SS, tree slew 79 ps
+   * - four rows, resistance-aware global route (route_four_rows)
      - global route
-     - -577
-     - see record
-     - see record
+     - -60.2
+     - -643
+     - -8.4 at FF
      - 0
      - not run
      - as above
+   * - four rows, repair and full reroute (route_four_rows)
+     - global route
+     - -368.0
+     - -91,046
+     - -1.4 at FF; 4,525 hold buffers (3.57%)
+     - 0
+     - 31,441 after the first detailed round, stopped
+     - as above
    * - five rows, reworked queue and its regions (place_five_rows)
      - placement
-     - +78.2
+     - +92.8
      - 0
      - not timed
-     - 0 (17 after 10 rounds)
+     - 0 (8 after 10 rounds)
      - not run
-     - core 208.22 x 130.14 um, 49.7%
+     - core 207.36 x 129.60 um, 49.8%
    * - scan shift on the placed netlist (scan_shift_place)
      - placement
      -

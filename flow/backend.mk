@@ -1,0 +1,107 @@
+# Stages of cic after placement, included by the top Makefile after flow/flow.mk
+
+BACKEND_THREADS ?= 4
+PYTHON_EXE ?= python3
+
+# Clock tree
+export CTS_CLUSTER_SIZE := 20
+export CTS_CLUSTER_DIAMETER := 40
+export CLOCK_GATE_CELL := ICGx3_ASAP7_75t_L
+export MACRO_CLOCK_VT := L
+export MACRO_LEAD_PS := 120
+
+# Repair
+export SLEW_MARGIN := 25
+export CAP_MARGIN := 10
+export SETUP_PASSES := 10
+export HOLD_MARGIN_PS := 8
+
+# Routing
+export MIN_CLOCK_ROUTING_LAYER := M4
+export GRT_LAYER_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2
+export ROUTE_ITERATIONS := 64
+
+# Stream
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_FILES := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+BACKEND_RUN = THREADS=$(BACKEND_THREADS) /usr/bin/time -f '%e s' -o $(LOGS)/$(1).time \
+  $(OPENROAD) flow/$(2).tcl > $(LOGS)/$(1).log 2>&1 || (tail -20 $(LOGS)/$(1).log; false)
+BACKEND_SCRIPTS := flow/setup.tcl flow/backend_common.tcl
+
+.PHONY: cts grt route final gds layout-png clock-check clock-check-selftest
+
+cts: $(BUILD_DIR)/5_cts.odb
+grt: $(BUILD_DIR)/6_grt.odb
+route: $(BUILD_DIR)/7_route.odb
+final: $(BUILD_DIR)/8_final.odb
+gds: $(BUILD_DIR)/8_final.gds
+layout-png: $(BUILD_DIR)/reports/cic_layout.png
+
+$(BUILD_DIR)/5_cts.odb: $(BUILD_DIR)/4_place.odb flow/cts.tcl $(BACKEND_SCRIPTS) $(CONSTRAINTS)
+	$(call BACKEND_RUN,5_cts,cts)
+
+$(BUILD_DIR)/6_1_grt.odb: $(BUILD_DIR)/5_cts.odb flow/grt.tcl $(BACKEND_SCRIPTS)
+	$(call BACKEND_RUN,6_1_grt,grt)
+
+$(BUILD_DIR)/6_grt.odb: $(BUILD_DIR)/6_1_grt.odb flow/backend_grt_repair.tcl $(BACKEND_SCRIPTS)
+	$(call BACKEND_RUN,6_2_grt_repair,backend_grt_repair)
+
+$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/6_grt.odb flow/route.tcl $(BACKEND_SCRIPTS)
+	$(call BACKEND_RUN,7_route,route)
+
+$(BUILD_DIR)/8_final.odb: $(BUILD_DIR)/7_route.odb flow/final.tcl $(BACKEND_SCRIPTS)
+	$(call BACKEND_RUN,8_final,final)
+
+$(BUILD_DIR)/8_final.def $(BUILD_DIR)/8_final.v: $(BUILD_DIR)/8_final.odb
+
+# KLayout finds the LEF files relative to the DEF's folder, so the technology
+# file is written there. A GDS streamed from elsewhere loses its vias.
+$(BUILD_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LEF_FILES) --reference-dir $(BUILD_DIR)
+
+# The SRAM macros have abstracts only, so their cells stay empty in the GDS
+$(BUILD_DIR)/8_final.gds: $(BUILD_DIR)/8_final.def $(BUILD_DIR)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' /usr/bin/time -f '%e s' -o $(LOGS)/8_gds.time \
+	  klayout -zz -rd design_name=cic -rd in_def=$(BUILD_DIR)/8_final.def -rd in_files="$(GDS_FILES)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/8_gds.log 2>&1 || (tail -20 $(LOGS)/8_gds.log; rm -f $@; false)
+
+$(BUILD_DIR)/reports/cic_layout.png: $(BUILD_DIR)/8_final.gds flow/backend_layout_png.py
+	LAYOUT_GDS=$< LAYOUT_PNG=$@ $(PYTHON_EXE) flow/backend_layout_png.py > $(LOGS)/layout_png.log 2>&1 \
+	  || (tail -20 $(LOGS)/layout_png.log; false)
+
+# Clock tree figures in both modes and all three corners
+CLOCK_CHECK_DB ?= $(BUILD_DIR)/8_final.odb
+clock-check: $(CLOCK_CHECK_DB)
+	@mkdir -p $(BUILD_DIR)/reports
+	CLOCK_CHECK_DB=$(CLOCK_CHECK_DB) $(OPENROAD) scripts/clock_check.tcl | tee $(BUILD_DIR)/reports/clock_check.txt
+
+# The check must pass the flow's database and fail a macro hung on the
+# register tree and a slew limit tightened below the tree's
+clock-check-selftest: $(CLOCK_CHECK_DB)
+	@mkdir -p $(BUILD_DIR)/selftest
+	@passed=0; failed=0; \
+	if CLOCK_CHECK_DB=$(CLOCK_CHECK_DB) CLOCK_CHECK_WORK=$(BUILD_DIR)/selftest/clock_good \
+	    $(OPENROAD) scripts/clock_check.tcl > $(BUILD_DIR)/selftest/clock_good.log 2>&1; then \
+	  echo "PASS good database accepted"; passed=$$((passed + 1)); \
+	else echo "FAIL good database refused, see $(BUILD_DIR)/selftest/clock_good.log"; failed=$$((failed + 1)); fi; \
+	GOOD_DB=$(CLOCK_CHECK_DB) BAD_DB=$(BUILD_DIR)/selftest/clock_macro_on_registers.odb \
+	  $(OPENROAD) scripts/clock_check_case_macro.tcl > $(BUILD_DIR)/selftest/clock_macro_build.log 2>&1; \
+	if ! CLOCK_CHECK_DB=$(BUILD_DIR)/selftest/clock_macro_on_registers.odb CLOCK_CHECK_SCENES=func/SS \
+	    CLOCK_CHECK_WORK=$(BUILD_DIR)/selftest/clock_macro $(OPENROAD) scripts/clock_check.tcl \
+	    > $(BUILD_DIR)/selftest/clock_macro.log 2>&1 \
+	    && grep -q "macro lead .*FAIL$$" $(BUILD_DIR)/selftest/clock_macro.log; then \
+	  echo "PASS macro on the register tree refused by the lead window"; passed=$$((passed + 1)); \
+	else echo "FAIL macro on the register tree not refused"; failed=$$((failed + 1)); fi; \
+	if ! CLOCK_CHECK_DB=$(CLOCK_CHECK_DB) CLOCK_CHECK_SCENES=func/SS CLOCK_CHECK_TREE_SLEW_PS=40 \
+	    CLOCK_CHECK_WORK=$(BUILD_DIR)/selftest/clock_slew $(OPENROAD) scripts/clock_check.tcl \
+	    > $(BUILD_DIR)/selftest/clock_slew.log 2>&1 \
+	    && grep -q "tree slew .*FAIL$$" $(BUILD_DIR)/selftest/clock_slew.log; then \
+	  echo "PASS tree slew limit of 40 ps refused"; passed=$$((passed + 1)); \
+	else echo "FAIL tree slew limit of 40 ps not refused"; failed=$$((failed + 1)); fi; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

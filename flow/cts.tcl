@@ -1,0 +1,227 @@
+# Clock trees of cic, the macros' early branch, then setup and hold repair
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] backend_common.tcl]
+read_db $build/4_place.odb
+read_flow_constraints
+set_flow_parasitics
+set_flow_dont_use
+set block [ord::get_db_block]
+
+# Macro clock pins off the core clock
+# The tree builder would put the SRAMs on a macro subtree that arrives at an
+# arbitrary time. Their pins wait on a net of their own until the register
+# tree is built, and then get a hand-built branch.
+set core_clock [$block findNet clk]
+set macro_clock [odb::dbNet_create $block clk_macro]
+$macro_clock setSigType CLOCK
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $core_clock} {
+      $iterm disconnect
+      $iterm connect $macro_clock
+      lappend macro_pins $iterm
+    }
+  }
+}
+utl::info FLW 60 "[llength $macro_pins] macro clock pins set aside"
+
+# Clock gates
+# The gates come from synthesis at x1, which gives over 90 ps at the root
+# of each gated subtree at SS.
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[regexp {^ICGx1_ASAP7_75t_} $name]} {
+    $inst swapMaster [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+  }
+}
+
+# Register trees
+# Obstruction awareness is off: with it, the builder put a leaf buffer of a
+# gated tree 60 um away from its flops in a channel of the sketch band,
+# which gave them 130 ps of slew at SS.
+set vt [lindex $::env(VT_LIST) 0]
+clock_tree_synthesis \
+  -root_buf BUFx16f_ASAP7_75t_$vt \
+  -buf_list [list BUFx4_ASAP7_75t_$vt BUFx6f_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12f_ASAP7_75t_$vt] \
+  -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -repair_clock_nets \
+  -no_obstruction_aware \
+  -apply_ndr none
+
+# Buffers at the clock pins
+# The tree builder puts each root buffer in the middle of its sinks, so the
+# port's driver would see the whole trunk wire.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach clock {clk ring_clk} {
+  set box [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
+  insert_buffer -buffer_cell BUFx16f_ASAP7_75t_$vt -net $clock -buffer_name ${clock}_pin_buffer \
+    -net_name ${clock}_pin -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+detailed_placement
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Macro branch
+# One leaf buffer in front of each macro's clock pins, a driver for each
+# quarter (north of the band or in it, west or east of the clock pin), and a
+# root at the clock pin. Delay stages ahead of the root then set the lead.
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc clock_buffer {name master location input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  lassign $location x y
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  $inst setSourceType TIMING
+  if {$input ne ""} {
+    [$inst findITerm A] connect $input
+  }
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+proc mean_point {points} {
+  set x 0
+  set y 0
+  foreach point $points {
+    set x [expr {$x + [lindex $point 0]}]
+    set y [expr {$y + [lindex $point 1]}]
+  }
+  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+}
+
+set clock_pin [pin_centre [lindex [[$block findBTerm clk] getBPins] 0]]
+set clock_pin [list [lindex $clock_pin 0] [expr {min([lindex $clock_pin 1], [$core yMax] - 2 * $dbu)}]]
+set band_top [$core yMax]
+foreach iterm $macro_pins {
+  if {[[[$iterm getInst] getMaster] getName] eq "fakeregfile_128x64"} {
+    set band_top [expr {min($band_top, [[[$iterm getInst] getBBox] yMax])}]
+  }
+}
+
+# Leaves: each stands 1.5 um in front of its macro's clock pins
+set branch_master BUFx12f_ASAP7_75t_$::env(MACRO_CLOCK_VT)
+set groups {north_west {} north_east {} band_west {} band_east {}}
+set leaf_nets {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pins {}
+  set points {}
+  foreach iterm $macro_pins {
+    if {[$iterm getInst] eq $inst} {
+      lappend pins $iterm
+      lappend points [pin_centre $iterm]
+    }
+  }
+  lassign [mean_point $points] x y
+  set box [$inst getBBox]
+  set step [expr {round(1.5 * $dbu)}]
+  if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+    set x [expr {[$box xMin] - $step - [[[ord::get_db] findMaster $branch_master] getWidth]}]
+  } else {
+    set x [expr {[$box xMax] + $step}]
+  }
+  set name macro_clock_leaf_[llength $leaf_nets]
+  set net [clock_buffer $name $branch_master [list $x $y] ""]
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend leaf_nets $net
+  set side [expr {[lindex [pin_centre [lindex $pins 0]] 1] >= $band_top ? "north" : "band"}]
+  append side [expr {$x < [lindex $clock_pin 0] ? "_west" : "_east"}]
+  dict lappend groups $side [list $name $x $y]
+}
+odb::dbNet_destroy $macro_clock
+
+# Root and trunk buffers
+set root_net [clock_buffer macro_clock_root BUFx16f_ASAP7_75t_$::env(MACRO_CLOCK_VT) $clock_pin ""]
+dict for {group leaves} $groups {
+  if {![llength $leaves]} {
+    continue
+  }
+  set points {}
+  foreach leaf $leaves {
+    lappend points [lrange $leaf 1 2]
+  }
+  set net [clock_buffer macro_clock_$group $branch_master [mean_point $points] $root_net]
+  foreach leaf $leaves {
+    [[$block findInst [lindex $leaf 0]] findITerm A] connect $net
+  }
+}
+
+# Delay stages from the clock pin until the mean lead at SS is within half
+# a stage (about 8 ps) of the target. The lead is taken against the mean
+# arrival at the registers, as the port budgets are.
+set stage_master BUFx2_ASAP7_75t_$::env(MACRO_CLOCK_VT)
+set first_input [[$block findInst macro_clock_root] findITerm A]
+$first_input connect $core_clock
+set stages 0
+while 1 {
+  detailed_placement
+  estimate_parasitics -placement
+  lassign [macro_clock_lead slow] smallest largest mean
+  utl::info FLW 61 [format "macro clock lead at SS with %d delay stages: %.1f to %.1f ps" $stages $smallest $largest]
+  if {$mean < $::env(MACRO_LEAD_PS) + 8 || $stages == 12} {
+    break
+  }
+  set net [clock_buffer macro_clock_delay_$stages $stage_master $clock_pin $core_clock]
+  $first_input disconnect
+  $first_input connect $net
+  set first_input [[$block findInst macro_clock_delay_$stages] findITerm A]
+  incr stages
+}
+
+# Constraints again, with port budgets on the built tree
+set ::clock_tree_built 1
+read_flow_constraints
+estimate_parasitics -placement
+report_stage_timing 5_cts_before_repair
+report_hold_histogram $reports/5_cts_hold_before_repair.txt
+report_clock_skew -digits 1 > $reports/5_cts_skew.txt
+foreach corner {slow fast} {
+  lassign [macro_clock_lead $corner] smallest largest
+  utl::info FLW 64 [format "macro clock lead at %s: %.1f to %.1f ps" $corner $smallest $largest]
+}
+
+# Data nets to 90 ps, so that the production revision needs no slew repair
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+detailed_placement
+
+# Setup, then hold at both corners
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -max_passes $::env(SETUP_PASSES)
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+detailed_placement
+estimate_parasitics -placement
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $build/5_cts.odb
+
+# Reports
+estimate_parasitics -placement
+report_stage_timing 5_cts
+report_hold_histogram $reports/5_cts_hold.txt
+report_clock_skew -digits 1 >> $reports/5_cts_skew.txt
+report_hold_buffers 5_cts
+report_design_area > $reports/5_cts_area.txt
