@@ -919,6 +919,128 @@ module cic_tb;
     drain();
   endtask
 
+  // ---------------------------------------------------------------- exact estimates by row and lane
+  int lane_minimum [SKETCH_ROWS][8];
+
+  // A key on one given counter in every row, and in a given set unless set is negative
+  function automatic bit [127:0] key_on_counters(bit [9:0] index [SKETCH_ROWS], int set = -1);
+    bit [127:0] masks [$];
+    bit values [$];
+    for (int r = 0; r < SKETCH_ROWS; r++)
+      for (int b = 0; b < 10; b++) begin
+        masks.push_back(row_mask(r, b));
+        values.push_back(index[r][b]);
+      end
+    if (set >= 0)
+      for (int b = 0; b < 8; b++) begin
+        masks.push_back(set_mask(b));
+        values.push_back(set[b]);
+      end
+    return solve_key(masks, values);
+  endfunction
+
+  // A new flow on these counters, in a set that still has a free way
+  function automatic bit [127:0] probe_flow(bit [9:0] index [SKETCH_ROWS]);
+    int set;
+    do set = $urandom_range(255); while (model.live_ways(8'(set)) > 2);
+    return key_on_counters(index, set);
+  endfunction
+
+  // Admitted at share = estimate - 1 and refused at share = estimate; the low depth is one byte short of the next share
+  task automatic probe_exact(bit [127:0] key);
+    bit [9:0]  index [SKETCH_ROWS];
+    bit [15:0] estimate;
+    int        shift;
+    int        least_row;
+    int        least_count;
+    longint    inserted;
+    longint    passed;
+    wait_buffer_empty();
+    for (int r = 0; r < SKETCH_ROWS; r++) index[r] = row_index(key, r);
+    estimate = model.estimate_of(key);
+    if (estimate < 2) return;
+    least_row = 0;
+    least_count = 0;
+    for (int r = 0; r < SKETCH_ROWS; r++)
+      if (model.sketch[r][index[r]] == estimate) begin
+        least_row = r;
+        least_count++;
+      end
+    if (least_count == 1) lane_minimum[least_row][index[least_row][2:0]]++;
+    shift = model.config_now.unit_shift + model.config_now.share_shift;
+    update(probe_low_queue, 24'((longint'(estimate) << shift) - 1));
+    update(probe_high_queue, 24'(longint'(estimate) << shift));
+    drain();
+    inserted = model.outcome_count[ACT_INSERT];
+    passed = model.outcome_count[ACT_PASS];
+    send(probe_flow(index), probe_low_queue, 0);
+    send(probe_flow(index), probe_high_queue, 0);
+    drain();
+    reached(model.outcome_count[ACT_INSERT] - inserted == 1 && model.outcome_count[ACT_PASS] - passed == 1,
+            "probe admitted at share = estimate - 1 and refused at share = estimate");
+  endtask
+
+  // Eight keys on the eight lanes of one sketch word in one row, each with its other rows loaded far
+  // above, so that a probe reads that row alone; every row in turn. With across_step the additions
+  // straddle the slot whose sweep step halves that word.
+  task automatic estimate_lanes(bit [5:0] queue, bit across_step);
+    foreach (lane_minimum[r, l]) lane_minimum[r][l] = 0;
+    for (int row = 0; row < SKETCH_ROWS; row++) begin
+      bit [6:0]   word;
+      bit [127:0] lane_key [8];
+      int         order [$];
+      bit         loaded;
+      // a word whose counters earlier heavy flows left low
+      do begin
+        word = 7'($urandom);
+        loaded = 0;
+        for (int lane = 0; lane < 8; lane++) if (model.sketch[row][{word, 3'(lane)}] > 4096) loaded = 1;
+      end while (loaded);
+      for (int lane = 0; lane < 8; lane++) begin
+        bit [9:0]   index [SKETCH_ROWS];
+        bit [127:0] heavy;
+        for (int r = 0; r < SKETCH_ROWS; r++) index[r] = 10'($urandom);
+        index[row] = {word, 3'(lane)};
+        lane_key[lane] = key_on_counters(index);
+        do index[row] = 10'($urandom); while (index[row][9:3] == word);
+        heavy = key_on_counters(index);
+        repeat (3) send(heavy, queue, 14'd16383);
+        order.push_back(lane);
+      end
+
+      if (across_step) begin
+        int waited = 0;
+        drain(2);
+        while (model.sweep_step != word && waited < 20000) begin
+          cycles(4);
+          waited += 4;
+        end
+        reached(model.sweep_state == PASS_ACTIVE && model.sweep_step == word, "sweep step of the lanes' word ahead");
+        wait_accept_phase(36 + $urandom_range(8));
+        // six rounds of all lanes, so that every lane meets the step's slot at many distances
+        repeat (6) begin
+          order.shuffle();
+          foreach (order[i]) send(lane_key[order[i]], queue, 14'(40 + $urandom_range(200)));
+          if ($urandom_range(1) == 0) idle_cycles(1);
+        end
+      end else begin
+        // every lane once back to back, then at random distances with gaps
+        order.shuffle();
+        foreach (order[i]) send(lane_key[order[i]], queue, 14'(40 + $urandom_range(600)));
+        for (int i = 0; i < 16; i++) begin
+          send(lane_key[$urandom_range(7)], queue, 14'(40 + $urandom_range(600)));
+          if ($urandom_range(2) == 0) idle_cycles(1 + $urandom_range(3));
+        end
+      end
+      drain();
+
+      order.shuffle();
+      foreach (order[i]) probe_exact(lane_key[order[i]]);
+    end
+    foreach (lane_minimum[r, l])
+      if (lane_minimum[r][l] == 0) reached(0, $sformatf("estimate probe with row %0d lane %0d as the only minimum", r, l));
+  endtask
+
   task automatic test_sketch();
     bit [127:0] a, b, c, s, keys [$];
     bit [5:0]   quiet_queue;
@@ -958,6 +1080,9 @@ module cic_tb;
     send(s, quiet_queue, 1);
     probe_estimate(s);
 
+    // every row and lane as the minimum, without the sweep
+    estimate_lanes(quiet_queue, 0);
+
     // sweep steps against descriptors on the same word, before and after the slot
     start_sweep(64);
     for (int trial = 0; trial < 3; trial++) begin
@@ -975,6 +1100,9 @@ module cic_tb;
       drain();
       probe_estimate(c);
     end
+
+    // every row and lane again, with the word's sweep step among the additions
+    estimate_lanes(quiet_queue, 1);
 
     // random traffic on shared counters with the sweep running
     ring_write(REG_CTRL, ctrl_word(1, 3, 2, 0, 3));
@@ -1308,24 +1436,30 @@ module cic_tb;
   endtask
 
   // Insert flows a few at a time, so that none is refused for a full buffer
-  task automatic insert_flows(bit [127:0] keys [$], bit [5:0] queue);
+  task automatic insert_each(bit [127:0] keys [$], bit [5:0] queues [$]);
     for (int attempt = 0; attempt < 3; attempt++) begin
       int sent = 0;
       wait_buffer_empty(8000);
       foreach (keys[i]) begin
-        if (model.age_of(keys[i], queue) != 0) continue;
+        if (model.age_of(keys[i], queues[i]) != 0) continue;
         if (sent == 6) begin
           wait_buffer_empty(8000);
           sent = 0;
         end
         if (sent == 0) wait_accept_phase(16);
-        send(keys[i], queue, 600);
+        send(keys[i], queues[i], 600);
         sent++;
       end
       drain();
     end
     wait_buffer_empty(8000);
-    foreach (keys[i]) if (model.age_of(keys[i], queue) == 0) fail("a flow could not be inserted");
+    foreach (keys[i]) if (model.age_of(keys[i], queues[i]) == 0) fail("a flow could not be inserted");
+  endtask
+
+  task automatic insert_flows(bit [127:0] keys [$], bit [5:0] queue);
+    bit [5:0] queues [$];
+    foreach (keys[i]) queues.push_back(queue);
+    insert_each(keys, queues);
   endtask
 
   task automatic wait_age(bit [127:0] key, bit [5:0] queue, int age, int limit = 120000);
@@ -1546,6 +1680,152 @@ module cic_tb;
     reached(model.counter_now(CNT_MESSAGES) - base_messages >= 2 && model.counter_now(CNT_DEFERRED) == base_deferred
             && model.age_of(flow[10], {4'd10, 2'd0}) == 3,
             "hit just before the engine reads the retirement refreshes in place, never deferred");
+    counters_check();
+    retire_boundaries();
+  endtask
+
+  // ---------------------------------------------------------------- retirement timing after a core reset
+  // Three groups of four sets hold a flow of every port, one port to a way. Before the age pass reaches
+  // a group, every port leaves a descriptor isolated and reports its isolation queue empty one edge
+  // short of RETIRE_DELAY, and the group's chosen ports report again exactly at it. Each set of the
+  // group then retires one to four entries from one read, and some hits turn them into refreshes.
+  localparam int BOUNDARY_SETS [3] = '{64, 128, 192};
+  localparam int HELPER_SET = 4;
+
+  function automatic bit retirement_unread(int set, int way);
+    foreach (model.buffer[i])
+      if (model.buffer[i].kind == KIND_RETIRE && model.buffer[i].set == set && model.buffer[i].way == way && !model.buffer[i].read_done)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic wait_age_set(int low, int high);
+    int waited = 0;
+    while (!(model.age_state == PASS_ACTIVE && model.age_set >= low && model.age_set <= high) && waited < 80000) begin
+      cycles(8);
+      waited += 8;
+    end
+    reached(waited < 80000, $sformatf("age pass between sets %0d and %0d", low, high));
+  endtask
+
+  // Departures of four ports two cycles apart, then each port's empty reports around RETIRE_DELAY
+  task automatic empty_reports(bit [127:0] helper [16], int first, bit [15:0] drain_mask);
+    longint    start = model.edge_count;
+    longint    edges [$];
+    bit [5:0]  queues [$];
+    bit [23:0] depths [$];
+    wait_accept_phase(14);
+    for (int p = first; p < first + 4; p++) begin
+      send(helper[p], {4'(p), 2'd1}, 600);
+      idle_cycles(1);
+    end
+    while (desc_fifo.size() > 0) cycles(1);
+    cycles(10);
+    for (int p = first; p < first + 4; p++) begin
+      longint at = model.last_departure[p] + model.config_now.retire_delay;
+      reached(model.last_departure[p] > start, $sformatf("departure of port %0d before its empty reports", p));
+      edges.push_back(at - 1);
+      queues.push_back({4'(p), 2'd3});
+      depths.push_back(0);
+      edges.push_back(at);
+      queues.push_back({4'(p), 2'd3});
+      depths.push_back(drain_mask[p] ? 24'd0 : 24'd5);
+    end
+    // ports leave in order and two edges apart, so the reports are in edge order
+    foreach (edges[i]) update_at(edges[i], queues[i], depths[i]);
+  endtask
+
+  task automatic retire_boundaries();
+    bit [15:0]  delay [3] = '{16'h0027, 16'h0053, 16'h0400};
+    bit [15:0]  drain_mask [3] = '{16'hFE38, 16'h2BA1, 16'hD4F6};
+    bit [15:0]  hit_mask [3] = '{16'h0400, 16'h0081, 16'h9000};
+    bit [127:0] helper [16];
+    bit [127:0] flow [3][16];
+    bit [127:0] keys [$];
+    bit [5:0]   queues [$];
+    longint     base_retired;
+    int         expected;
+
+    drain();
+    core_reset(8);
+    desc_fifo.delete();
+    depth_fifo.delete();
+    wait_running();
+
+    // the first empty reports after the reset, from four edges before RETIRE_DELAY to three after
+    for (int i = 0; i < 8; i++) update_at(model.ready_edge + model.config_now.retire_delay - 4 + i, {4'(i), 2'd3}, 0);
+    drain();
+    ring_cycles(12);
+    quiesce_passes();
+    admit_everything();
+    guard_enable = 1;
+    guard_low = 12;
+    guard_high = 50;
+    cim_ready_percent = 100;
+
+    for (int p = 0; p < 16; p++) begin
+      helper[p] = key_in_set(8'(HELPER_SET + p / 4));
+      keys.push_back(helper[p]);
+      queues.push_back({4'(p), 2'd1});
+    end
+    for (int g = 0; g < 3; g++)
+      for (int p = 0; p < 16; p++) begin
+        flow[g][p] = key_in_set(8'(BOUNDARY_SETS[g] + p / 4));
+        keys.push_back(flow[g][p]);
+        queues.push_back({4'(p), 2'd2});
+      end
+    insert_each(keys, queues);
+    for (int g = 0; g < 3; g++)
+      for (int p = 0; p < 16; p++)
+        reached(model.table_view[BOUNDARY_SETS[g] + p / 4][p % 4].queue == {4'(p), 2'd2}, "one port to a way in the boundary sets");
+    start_age(1000);
+    foreach (keys[i]) wait_age(keys[i], queues[i], 1, 150000);
+
+    base_retired = model.counter_now(CNT_RETIRED);
+    expected = 0;
+    for (int g = 0; g < 3; g++) begin
+      wait_age_set(BOUNDARY_SETS[g] - 56, BOUNDARY_SETS[g] - 40);
+      ring_write(REG_RETIRE_DELAY, delay[g]);
+      for (int first = 0; first < 16; first += 4) empty_reports(helper, first, drain_mask[g]);
+      reached(model.age_set < BOUNDARY_SETS[g], "empty reports done before the age pass reaches their sets");
+      if (g == 2) ring_write(REG_AGE_PERIOD, 0);
+
+      // hits on waiting retirements, before the engine reads them
+      for (int k = 0; k < 4; k++) begin
+        bit [3:0] hits = hit_mask[g][4 * k +: 4];
+        int waited = 0;
+        if (hits == 0) continue;
+        while (waited < 20000) begin
+          bit all_waiting = 1;
+          for (int w = 0; w < 4; w++) if (hits[w] && !retirement_unread(BOUNDARY_SETS[g] + k, w)) all_waiting = 0;
+          if (all_waiting) break;
+          cycles(1);
+          waited++;
+        end
+        reached(waited < 20000, "retirements waiting for the hits");
+        wait_accept_phase(16);
+        for (int w = 0; w < 4; w++) if (hits[w]) send(flow[g][4 * k + w], {4'(4 * k + w), 2'd2}, 600);
+        drain();
+      end
+      while (model.age_set <= BOUNDARY_SETS[g] + 3) cycles(16);
+      wait_buffer_empty(8000);
+
+      for (int p = 0; p < 16; p++) begin
+        bit retired = drain_mask[g][p] && !hit_mask[g][p];
+        if (retired) expected++;
+        reached((model.age_of(flow[g][p], {4'(p), 2'd2}) == 0) == retired,
+                $sformatf("RETIRE_DELAY %h: flow of port %0d %s", delay[g], p, retired ? "retired" : "kept"));
+      end
+    end
+    reached(model.counter_now(CNT_RETIRED) - base_retired == expected, "retirements of the boundary groups");
+
+    // every group flow once more, after the helpers in keys: the retired ones are new inserts, the others hits or refreshes
+    for (int i = 16; i < keys.size(); i += 6) begin
+      wait_buffer_empty(8000);
+      wait_accept_phase(16);
+      for (int j = i; j < i + 6 && j < keys.size(); j++) send(keys[j], queues[j], 600);
+    end
+    wait_buffer_empty(8000);
     counters_check();
   endtask
 
