@@ -39,7 +39,7 @@ whole sign-off run have not yet been run on the five-row design.
 | signal routing M1 to M7, supply M8 and M9 | global route on M2 to M7 with no overflow | `runs/place_five_rows.rst` |
 | static IR drop 3% per rail | not yet run | |
 | coverage 90% of lines and branches | 100% and 100% | `make coverage` |
-| mutants 26 of 30, 14 of 20 in control | 25 of 30, 19 of 20 | `make mutants`; listed in `signoff/pending` |
+| mutants 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 (commit `062d52f`) | `make mutants` |
 | scan: 16 chains, shift at 100 MHz | 16 chains, 10,115 flops shift correctly (four-row placed netlist) | `runs/scan_shift_place.rst` |
 
 ## Status
@@ -52,9 +52,9 @@ the flow through placement with its floorplan and scan checks, all run by
 
 Open:
 - the clock tree, routing, GDS and the whole sign-off run in both modes
-  (`make signoff`); the back-end scripts in `flow/` are being brought up on a
-  four-row database, and the five-row design has not been through them;
-- one mutant short of the bar (`signoff/pending`);
+  (`make signoff`); the back-end scripts in `flow/` were brought up on a
+  four-row database (`runs/cts_four_rows.rst`, `runs/route_four_rows.rst`),
+  and the five-row design has not been through them;
 - the hand-off views (LEF, Liberty, SPEF) and the production ECO revision;
 - RTL freeze, which follows the first full sign-off run.
 
