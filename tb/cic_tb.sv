@@ -1565,7 +1565,7 @@ module cic_tb;
   // age pass retires the even ports' flows, four from one read in the first set.
   task automatic test_retire();
     bit [127:0] flow [16];
-    bit [127:0] helper [16];
+    bit [127:0] port_flow [16];
     bit [127:0] newcomer, neighbour, fill [$];
     longint     base_pass, base_refused, base_messages, base_deferred;
 
@@ -1581,11 +1581,11 @@ module cic_tb;
     for (int p = 0; p < 16; p++) begin
       int set = p < 8 ? 60 + (p % 2) : 62 + (p % 2);
       flow[p] = key_in_set(8'(set));
-      helper[p] = key_in_set(8'(100 + p));
+      port_flow[p] = key_in_set(8'(100 + p));
     end
     for (int p = 0; p < 16; p++) begin
       insert_flows('{flow[p]}, {4'(p), 2'd0});
-      insert_flows('{helper[p]}, {4'(p), 2'd1});
+      insert_flows('{port_flow[p]}, {4'(p), 2'd1});
     end
     for (int p = 0; p < 16; p++) wait_age(flow[p], {4'(p), 2'd0}, 1, 150000);
     newcomer = key_in_set(8'd60);
@@ -1594,7 +1594,7 @@ module cic_tb;
     // each port's last departure, then empty reports one edge short of RETIRE_DELAY and exactly at it
     while (model.age_set < 70 || model.age_set > 200) cycles(64);
     for (int p = 0; p < 16; p++) begin
-      send_in_window(helper[p], {4'(p), 2'd1});
+      send_in_window(port_flow[p], {4'(p), 2'd1});
       update_at(model.last_departure[p] + 64 - 1, {4'(p), 2'd3}, 0);
       update_at(model.last_departure[p] + 64, {4'(p), 2'd3}, 24'(p % 2 ? 5 : 0));
     end
@@ -1629,7 +1629,7 @@ module cic_tb;
 
     // another flow of port 10 leaves isolated after the read, so that retirement is dropped
     while (!model.retirement_queued(8'd62)) cycles(16);
-    send_in_window(helper[10], {4'd10, 2'd1});
+    send_in_window(port_flow[10], {4'd10, 2'd1});
     wait_buffer_empty(8000);
     cycles(64 * 4);
     reached(model.counter_now(CNT_RETIRED) == 6, "retirements of ports 0, 2, 6, 8, 12 and 14 written, 10 dropped");
@@ -1690,7 +1690,7 @@ module cic_tb;
   // short of RETIRE_DELAY, and the group's chosen ports report again exactly at it. Each set of the
   // group then retires one to four entries from one read, and some hits turn them into refreshes.
   localparam int BOUNDARY_SETS [3] = '{64, 128, 192};
-  localparam int HELPER_SET = 4;
+  localparam int PORT_FLOW_SET = 4;
 
   function automatic bit retirement_unread(int set, int way);
     foreach (model.buffer[i])
@@ -1709,14 +1709,14 @@ module cic_tb;
   endtask
 
   // Departures of four ports two cycles apart, then each port's empty reports around RETIRE_DELAY
-  task automatic empty_reports(bit [127:0] helper [16], int first, bit [15:0] drain_mask);
+  task automatic empty_reports(bit [127:0] port_flow [16], int first, bit [15:0] drain_mask);
     longint    start = model.edge_count;
     longint    edges [$];
     bit [5:0]  queues [$];
     bit [23:0] depths [$];
     wait_accept_phase(14);
     for (int p = first; p < first + 4; p++) begin
-      send(helper[p], {4'(p), 2'd1}, 600);
+      send(port_flow[p], {4'(p), 2'd1}, 600);
       idle_cycles(1);
     end
     while (desc_fifo.size() > 0) cycles(1);
@@ -1739,7 +1739,7 @@ module cic_tb;
     bit [15:0]  delay [3] = '{16'h0027, 16'h0053, 16'h0400};
     bit [15:0]  drain_mask [3] = '{16'hFE38, 16'h2BA1, 16'hD4F6};
     bit [15:0]  hit_mask [3] = '{16'h0400, 16'h0081, 16'h9000};
-    bit [127:0] helper [16];
+    bit [127:0] port_flow [16];
     bit [127:0] flow [3][16];
     bit [127:0] keys [$];
     bit [5:0]   queues [$];
@@ -1764,8 +1764,8 @@ module cic_tb;
     cim_ready_percent = 100;
 
     for (int p = 0; p < 16; p++) begin
-      helper[p] = key_in_set(8'(HELPER_SET + p / 4));
-      keys.push_back(helper[p]);
+      port_flow[p] = key_in_set(8'(PORT_FLOW_SET + p / 4));
+      keys.push_back(port_flow[p]);
       queues.push_back({4'(p), 2'd1});
     end
     for (int g = 0; g < 3; g++)
@@ -1786,7 +1786,7 @@ module cic_tb;
     for (int g = 0; g < 3; g++) begin
       wait_age_set(BOUNDARY_SETS[g] - 56, BOUNDARY_SETS[g] - 40);
       ring_write(REG_RETIRE_DELAY, delay[g]);
-      for (int first = 0; first < 16; first += 4) empty_reports(helper, first, drain_mask[g]);
+      for (int first = 0; first < 16; first += 4) empty_reports(port_flow, first, drain_mask[g]);
       reached(model.age_set < BOUNDARY_SETS[g], "empty reports done before the age pass reaches their sets");
       if (g == 2) ring_write(REG_AGE_PERIOD, 0);
 
@@ -1819,7 +1819,7 @@ module cic_tb;
     end
     reached(model.counter_now(CNT_RETIRED) - base_retired == expected, "retirements of the boundary groups");
 
-    // every group flow once more, after the helpers in keys: the retired ones are new inserts, the others hits or refreshes
+    // every group flow once more, after the port flows in keys: the retired ones are new inserts, the others hits or refreshes
     for (int i = 16; i < keys.size(); i += 6) begin
       wait_buffer_empty(8000);
       wait_accept_phase(16);
