@@ -45,12 +45,20 @@ export TAP_DISTANCE := 25
 export TAP_REACH := 25
 
 # Power grid
-export M8_WIDTH := 0.16
-export M8_PITCH := 1.08
-export M9_WIDTH := 1.2
-export M9_PITCH := 6.48
+# M8 straps fill every gap between two rails, so 0.144 um is their widest
+# with 43 nm to the stacks' M8 patches (the deck wants 40).
+export M8_WIDTH := 0.144
+export M8_PITCH := 0.54
+export M9_WIDTH := 1.8
+export M9_PITCH := 4.32
+export MACRO_M8_WIDTH := 0.288
+# Bump sites in the block's coordinates: the chip places the block so that
+# bump columns fall at x = 25.3 + 40i um and rows at y = 1.6 + 40j um, VDD
+# where i + j is even
 export BUMP_PITCH := 40
 export BUMP_PAD := 16
+export BUMP_X0 := 25.3
+export BUMP_Y0 := 1.6
 export POWER_SOURCES := flow/cic_power_sources.toml
 
 # Routing

@@ -21,7 +21,8 @@ foreach inst [$block getInsts] {
 # The rails run on M1 and M2, with straps on M8 and M9 above them. M9 reaches
 # the rails through stacks at every crossing. pdngen builds no stack through
 # a strap, and a stack on a rail below a strap of the same net is blocked
-# too, so the M8 straps lie between two rails, clear of both.
+# too, so the M8 straps lie between two rails, clear of both, one in every
+# gap with the nets alternating.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -50,6 +51,54 @@ define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells {fakeregfile_128x64 fakeregfile_64x64 fakeram_256x64} -halo {0 0 0 0}
 add_pdn_connect -grid macros -layers {M4 M9} -max_columns 1
 pdngen -failed_via_report $reports/pdn_failed_macro_vias.rpt
+
+# M8 over the macros
+# M8 stays off the macros while pdngen runs, so that their stacks pass. Each
+# supply pin bar then gets an M8 strap of its own net along it, which the
+# bar's stacks join, so that a macro's current also spreads across the M9
+# straps that cross it. Bars of the two nets alternate 0.384 um apart, so a
+# 0.288 um strap keeps 96 nm to the next.
+set strap_half [expr {[ord::microns_to_dbu $::env(MACRO_M8_WIDTH)] / 2}]
+set inset [ord::microns_to_dbu 0.3]
+set macro_straps 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MY}} {
+    utl::error FLW 14 "[$inst getName] stands in $orient, and only R0 and MY are handled"
+  }
+  foreach mterm [$master getMTerms] {
+    set type [$mterm getSigType]
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    set net [$block findNet [dict get {POWER VDD GROUND VSS} $type]]
+    set swire [lindex [$net getSWires] 0]
+    foreach mpin [$mterm getMPins] {
+      foreach bar [$mpin getGeometry] {
+        if {[[$bar getTechLayer] getName] ne "M4"} {
+          continue
+        }
+        set y [expr {[$box yMin] + ([$bar yMin] + [$bar yMax]) / 2}]
+        if {$orient eq "MY"} {
+          set x0 [expr {[$box xMax] - [$bar xMax]}]
+          set x1 [expr {[$box xMax] - [$bar xMin]}]
+        } else {
+          set x0 [expr {[$box xMin] + [$bar xMin]}]
+          set x1 [expr {[$box xMin] + [$bar xMax]}]
+        }
+        odb::dbSBox_create $swire $m8 [expr {max($x0, [$box xMin] + $inset)}] [expr {$y - $strap_half}] \
+          [expr {min($x1, [$box xMax] - $inset)}] [expr {$y + $strap_half}] STRIPE
+        incr macro_straps
+      }
+    }
+  }
+}
+utl::info FLW 13 "$macro_straps M8 straps over the macros' supply pins"
 
 # Stack pads on M6
 # Each stack has an M6 pad of 0.054 x 0.054 um, and its M5-M6 cut an M6

@@ -1,6 +1,6 @@
 # Supply feed points for sign-off's static drop analysis, from the power grid
-# Bump sites stand on a BUMP_PITCH grid over the block, VDD and VSS in a
-# checkerboard. Each bump is a square pad of BUMP_PAD um, modelled by points
+# Bump sites stand on a BUMP_PITCH grid from (BUMP_X0, BUMP_Y0), VDD and VSS
+# in a checkerboard. Each bump is a square pad of BUMP_PAD um, modelled by points
 # every 2 um along the M9 straps of its net under the pad.
 read_db $::env(BUILD_DIR)/3_pdn.odb
 set block [ord::get_db_block]
@@ -28,11 +28,11 @@ set width [expr {[$die xMax] / double($dbu)}]
 set height [expr {[$die yMax] / double($dbu)}]
 set points {VDD {} VSS {}}
 set bumps {VDD 0 VSS 0}
-for {set column 0} {($column + 0.5) * $pitch < $width} {incr column} {
-  for {set row 0} {($row + 0.5) * $pitch < $height} {incr row} {
+for {set column 0} {$::env(BUMP_X0) + $column * $pitch < $width} {incr column} {
+  for {set row 0} {$::env(BUMP_Y0) + $row * $pitch < $height} {incr row} {
     set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
-    set bump_x [expr {($column + 0.5) * $pitch}]
-    set bump_y [expr {($row + 0.5) * $pitch}]
+    set bump_x [expr {$::env(BUMP_X0) + $column * $pitch}]
+    set bump_y [expr {$::env(BUMP_Y0) + $row * $pitch}]
     dict incr bumps $net
     foreach strap [dict get $strap_list $net] {
       lassign $strap x0 x1 y0 y1
