@@ -12,6 +12,7 @@ export MACRO_LEAD_PS := 120
 
 # Repair
 export ECO_SETUP_MARGIN_PS := 5
+export ECO_HOLD_MARGIN_PS := 2
 export SLEW_MARGIN := 25
 export CAP_MARGIN := 10
 export SETUP_PASSES := 10
@@ -58,28 +59,30 @@ $(BUILD_DIR)/6_grt.odb: $(BUILD_DIR)/6_1_grt.odb flow/backend_grt_repair.tcl $(B
 $(BUILD_DIR)/7_1_route.odb: $(BUILD_DIR)/6_grt.odb flow/route.tcl flow/extraction.tcl $(BACKEND_SCRIPTS)
 	$(call BACKEND_RUN,7_1_route,route)
 
-# Slew, setup and hold repair on extracted parasitics, and rerouting of the
-# nets it touched. Where the router stops on a pin without an access point
-# (FLW-0093 after DRT-1231), a new session routes the written database again,
-# up to three times.
-$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_1_route.odb flow/route_repair.tcl flow/extraction.tcl $(BACKEND_SCRIPTS)
-	rm -f $(BUILD_DIR)/7_2_repaired.odb $(LOGS)/7_2_route_repair*.log
+# A stage that routes again, run until the router no longer stops on a pin
+# without an access point (FLW-0093 after DRT-1231), up to four attempts,
+# each in a new session on the database that the attempt before wrote
+define ROUTE_WITH_RETRY
+	rm -f $(BUILD_DIR)/$(3) $(LOGS)/$(1)*.log
 	attempt=0; \
-	until log=$(LOGS)/7_2_route_repair_$$attempt.log; \
+	until log=$(LOGS)/$(1)_$$attempt.log; \
 	    THREADS=$(BACKEND_THREADS) ROUTE_ATTEMPT=$$attempt ROUTE_LOG=$$log \
-	    /usr/bin/time -f '%e s' -o $$log.time $(OPENROAD) flow/route_repair.tcl > $$log 2>&1; do \
+	    /usr/bin/time -f '%e s' -o $$log.time $(OPENROAD) flow/$(2).tcl > $$log 2>&1; do \
 	  if ! grep -q 'FLW-0093' $$log || [ $$attempt -ge 3 ]; then tail -20 $$log; exit 1; fi; \
 	  attempt=$$((attempt + 1)); \
 	done
+endef
 
-# Timing ECO on the routed database by flavour swaps (make eco), a trial
-# outside the flow: on the five-row design it met setup and hold, but the
-# wires of the 13 nets on its six swapped cells no longer reached their pins
-# (sign-off's LVS and parasitics checks), so the final stage does not use it.
-$(BUILD_DIR)/7_3_eco.odb: $(BUILD_DIR)/7_route.odb flow/eco.tcl $(BACKEND_SCRIPTS) $(CONSTRAINTS)
+# Slew, setup and hold repair on extracted parasitics, and rerouting
+$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_1_route.odb flow/route_repair.tcl flow/extraction.tcl $(BACKEND_SCRIPTS)
+	$(call ROUTE_WITH_RETRY,7_2_route_repair,route_repair,7_2_repaired.odb)
+
+# Timing ECO on the routed database: the flavour swaps that slew, setup and
+# hold call for
+$(BUILD_DIR)/7_3_eco.odb: $(BUILD_DIR)/7_route.odb flow/eco.tcl flow/extraction.tcl $(BACKEND_SCRIPTS) $(CONSTRAINTS)
 	$(call BACKEND_RUN,7_3_eco,eco)
 
-$(BUILD_DIR)/8_final.odb: $(BUILD_DIR)/7_route.odb flow/final.tcl flow/extraction.tcl $(BACKEND_SCRIPTS)
+$(BUILD_DIR)/8_final.odb: $(BUILD_DIR)/7_3_eco.odb flow/final.tcl flow/extraction.tcl $(BACKEND_SCRIPTS)
 	$(call BACKEND_RUN,8_final,final)
 
 $(BUILD_DIR)/8_final.def $(BUILD_DIR)/8_final.v: $(BUILD_DIR)/8_final.odb

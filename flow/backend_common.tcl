@@ -112,3 +112,84 @@ proc report_hold_buffers {stage} {
   close $file
   utl::info FLW 65 [format "%s %d hold buffers, %.2f%% of standard-cell area" $stage [llength $names] $share]
 }
+
+# Detailed routing of a database with routed and unrouted nets
+# Should the router stop on a pin without an access point (DRT-1231), the
+# wires of the nets on the pins that it names are cleared, the database is
+# written to retry_db, and the stage stops with FLW-0093, so that the next
+# attempt routes it in a new session.
+proc detailed_route_or_clear {drc_report maze_log log retry_db} {
+  set block [ord::get_db_block]
+  if {![catch {
+    detailed_route \
+      -droute_end_iter $::env(ROUTE_ITERATIONS) \
+      -output_drc $drc_report \
+      -output_maze $maze_log \
+      -verbose 1
+  } message]} {
+    return
+  }
+
+  # The error's text stands only in the log
+  set text ""
+  set channel [open $log]
+  foreach line [split [read $channel] "\n"] {
+    if {[string match "*ERROR DRT-1231*" $line]} {
+      append text $line "\n"
+    }
+  }
+  close $channel
+  if {![string match *DRT-1231* $message] || $text eq ""} {
+    utl::error FLW 91 "detailed routing failed: $message"
+  }
+
+  # The message names the pin as instance/terminal, with the instance's
+  # escapes as the database holds them
+  set cleared 0
+  foreach word [regexp -all -inline {\S+} $text] {
+    set slash [string last / $word]
+    if {$slash < 0} {
+      continue
+    }
+    set inst [$block findInst [string range $word 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set iterm [$inst findITerm [string range $word [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  if {!$cleared} {
+    utl::error FLW 92 "DRT-1231 names no routed net to clear: $text"
+  }
+  write_db $retry_db
+  utl::error FLW 93 "DRT-1231: wires of $cleared nets cleared in [file tail $retry_db], route again"
+}
+
+# Markers, antennas and open nets after detailed routing
+# Markers left here are for sign-off's routing check to judge, so the run
+# goes on to the final views and the whole sign-off.
+proc check_routed_design {drc_report antenna_report} {
+  set markers 0
+  set channel [open $drc_report]
+  while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $channel
+  utl::info FLW 81 "$markers routing violations"
+  check_antennas -report_file $antenna_report
+  if {![design_is_routed]} {
+    utl::error FLW 82 "the design has unrouted nets"
+  }
+  if {$markers} {
+    utl::warn FLW 84 "$markers routing violations left, see $drc_report"
+  }
+}

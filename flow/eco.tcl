@@ -1,20 +1,34 @@
-# Timing ECO on the routed cic: threshold-voltage swaps only (a trial,
-# outside the flow)
+# Timing ECO on the routed cic: the flavour swaps that slew, setup and hold call for
 # A swap between the kit's flavours keeps the cell's size and pin shapes, so
-# no cell moves, and the parasitics extracted after routing should still
-# hold. On the five-row design the wires of the swapped cells' 13 nets no
-# longer reached their pins after the swap (sign-off's LVS found them open),
-# so the nets need routing again before this can join the flow. Setup misses take a faster flavour on their paths;
-# a hold miss takes a slower flavour on the cell that drives its endpoint,
-# kept only where setup through that cell stays met.
+# no cell moves and every wire stays. The swaps are plain swapMaster calls,
+# with neither the resizer nor the global router in the session: after the
+# resizer's swaps (which need the global router to follow them) the wires of
+# the swapped cells' nets no longer reached their pins, and sign-off's LVS
+# found them open. Timing stays on the parasitics extracted after routing.
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] backend_common.tcl]
+source [file join [file dirname [info script]] extraction.tcl]
 read_db $build/7_route.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_flow_constraints
 set_flow_parasitics
 set_flow_dont_use
+
+# Flavours from fast to slow, as the kit's cell names end
+set flavours {SL L R}
+proc flavour_master {master step} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} [$master getName] -> stem flavour]} {
+    return ""
+  }
+  set index [expr {[lsearch $::flavours $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $::flavours]} {
+    return ""
+  }
+  set other [[ord::get_db] findMaster $stem[lindex $::flavours $index]]
+  return [expr {$other eq "NULL" ? "" : $other}]
+}
+
 foreach corner {slow fast} {
   read_spef -corner $corner $build/7_route.spef
 }
@@ -25,79 +39,105 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [$inst getMaster]
 }
 
-# The global router follows every change to the netlist once it is set
-# up, and swapMaster crashes in its callback without it. Nothing is routed
-# again here, and the incremental round is never ended.
-global_route -start_incremental
-
-# Setup: the resizer's swaps to a faster flavour, no other move
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN_PS) -sequence vt_swap -max_passes $::env(SETUP_PASSES)
-
-# Hold: the flavours from fast to slow, as the kit's cell names end
-set flavours {SL L R}
-proc slower_master {master} {
-  set name [$master getName]
-  if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> stem flavour]} {
-    return ""
+# Slew: the driver of each pin over the limit takes the fastest flavour
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set text [sta::redirect_string_end]
+set slew_swaps 0
+foreach line [split $text \n] {
+  if {![string match "*(VIOLATED)" $line]} {
+    continue
   }
-  set next [lindex $::flavours [expr {[lsearch $::flavours $flavour] + 1}]]
-  if {$next eq ""} {
-    return ""
+  set pins [get_pins -quiet [string map {[ \\[ ] \\]} [lindex $line 0]]]
+  if {![llength $pins]} {
+    continue
   }
-  set slower [[ord::get_db] findMaster $stem$next]
-  return [expr {$slower eq "NULL" ? "" : $slower}]
-}
-set hold_swaps 0
-foreach round {1 2 3} {
-  set paths [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 100 -endpoint_path_count 1]
-  if {![llength $paths]} {
-    break
-  }
-  foreach path $paths {
-    # The path's cells from the endpoint back to the launching flop; the
-    # first that has a slower flavour and keeps setup met takes it
-    set pin [get_property $path endpoint]
-    set drivers {}
-    foreach point [get_property $path points] {
-      set point_pin [get_property $point pin]
-      if {[get_property $point_pin direction] eq "output"} {
-        set drivers [linsert $drivers 0 $point_pin]
-      }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pins] -filter "direction == output"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    while {[set faster [flavour_master [$inst getMaster] -1]] ne ""} {
+      $inst swapMaster $faster
+      incr slew_swaps
     }
-    set fixed 0
-    foreach driver $drivers {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-      if {$inst eq "NULL"} {
-        continue
-      }
-      set old [$inst getMaster]
-      set slower [slower_master $old]
-      if {$slower eq ""} {
-        continue
-      }
-      $inst swapMaster $slower
-      if {[sta::worst_slack_cmd max] < 0} {
-        $inst swapMaster $old
-        continue
-      }
-      incr hold_swaps
-      set fixed 1
+  }
+}
+utl::info FLW 105 "$slew_swaps flavour steps on the drivers of pins over the slew limit"
+
+# Setup, then hold
+# Along each failing path, cells take a step of flavour (faster for setup,
+# slower for hold) where that raises the endpoint's slack and leaves the
+# other check no worse than it was, until the endpoint has its margin. The
+# capturing cell may take either step, since its setup and hold times change
+# with the flavour too.
+proc swap_along_paths {min_max corner margin} {
+  set other [dict get {max min min max} $min_max]
+  set step [dict get {max -1 min 1} $min_max]
+  set swaps 0
+  foreach round {1 2 3} {
+    set paths [find_timing_paths -path_delay $min_max -corner $corner -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
+    if {![llength $paths]} {
       break
     }
-    if {!$fixed} {
-      utl::warn FLW 104 "hold miss at [get_full_name $pin]: no cell on its path can take a slower flavour"
+    # Paths go stale once a cell is swapped, so each is read first
+    set work {}
+    foreach path $paths {
+      set pin [get_property $path endpoint]
+      set candidates {}
+      foreach point [get_property $path points] {
+        set point_pin [get_property $point pin]
+        if {[get_property $point_pin direction] eq "output"} {
+          set inst [sta::sta_to_db_inst [get_cells -of_objects $point_pin]]
+          if {$inst ne "NULL"} {
+            lappend candidates [list $inst $step]
+          }
+        }
+      }
+      if {$min_max eq "min"} {
+        set candidates [lreverse $candidates]
+      }
+      if {![$pin is_top_level_port]} {
+        set capture [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        lappend candidates [list $capture -1] [list $capture 1]
+      }
+      lappend work $pin $candidates
+    }
+    foreach {pin candidates} $work {
+      foreach candidate $candidates {
+        lassign $candidate inst candidate_step
+        set slack [get_property $pin slack_$min_max]
+        if {$slack >= $margin} {
+          break
+        }
+        set old [$inst getMaster]
+        set new [flavour_master $old $candidate_step]
+        if {$new eq ""} {
+          continue
+        }
+        set other_before [sta::worst_slack_cmd $other]
+        $inst swapMaster $new
+        if {[get_property $pin slack_$min_max] <= $slack
+            || [sta::worst_slack_cmd $other] < min(0, $other_before)} {
+          $inst swapMaster $old
+          continue
+        }
+        incr swaps
+      }
+      if {[get_property $pin slack_$min_max] < $margin} {
+        utl::warn FLW 104 "$min_max slack under $margin ps left at [get_full_name $pin]"
+      }
     }
   }
+  return $swaps
 }
-utl::info FLW 100 "$hold_swaps hold swaps to a slower flavour"
+utl::info FLW 100 "[swap_along_paths max slow $::env(ECO_SETUP_MARGIN_PS)] setup swaps"
+utl::info FLW 110 "[swap_along_paths min fast $::env(ECO_HOLD_MARGIN_PS)] hold swaps"
 
-# Only flavours changed: any other change would need legalization and wires
-set swaps 0
+# Only flavours changed: any other change would need legalization
+set swapped {}
 foreach inst [$block getInsts] {
   set old [dict get $masters [$inst getName]]
   set new [$inst getMaster]
   if {$old ne $new} {
-    incr swaps
+    lappend swapped $inst
     if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
       utl::error FLW 101 "[$inst getName]: [$old getName] became [$new getName], of another size"
     }
@@ -106,8 +146,15 @@ foreach inst [$block getInsts] {
 if {[llength [$block getInsts]] != [dict size $masters]} {
   utl::error FLW 102 "the ECO added or removed cells"
 }
-utl::info FLW 103 "$swaps cells changed flavour"
+utl::info FLW 103 "[llength $swapped] cells changed flavour"
 
+if {![design_is_routed]} {
+  utl::error FLW 82 "the design has unrouted nets"
+}
 write_db $build/7_3_eco.odb
+
+# Reports on a fresh extraction
+extract_flow_parasitics $build/7_3_eco.spef
 report_stage_timing 7_3_eco
 report_hold_buffers 7_3_eco
+report_hold_histogram $reports/7_3_eco_hold.txt

@@ -2,7 +2,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] backend_common.tcl]
 source [file join [file dirname [info script]] extraction.tcl]
-read_db $build/7_route.odb
+read_db $build/7_3_eco.odb
 set block [ord::get_db_block]
 
 # Fill

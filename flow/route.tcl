@@ -15,26 +15,7 @@ detailed_route \
   -output_maze $build/logs/7_1_route_maze.log \
   -verbose 1
 
-# Checks: markers left by the router, unrouted nets, antennas
-set markers 0
-set channel [open $reports/7_1_route_drc.rpt]
-while {[gets $channel line] >= 0} {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr markers
-  }
-}
-close $channel
-utl::info FLW 81 "$markers routing violations"
-check_antennas -report_file $reports/7_1_route_antennas.txt
-if {![design_is_routed]} {
-  utl::error FLW 82 "the design has unrouted nets"
-}
-
-# Markers left here are for sign-off's routing check to judge, so the run
-# goes on to the final views and the whole sign-off
-if {$markers} {
-  utl::warn FLW 84 "$markers routing violations left, see $reports/7_1_route_drc.rpt"
-}
+check_routed_design $reports/7_1_route_drc.rpt $reports/7_1_route_antennas.txt
 write_db $build/7_1_route.odb
 
 # Parasitics for the repair, extracted after the database is written

@@ -110,76 +110,8 @@ foreach net [$block getNets] {
 }
 utl::info FLW 94 "wires of all $cleared signal nets cleared"
 
-# Should the router still stop on a pin without an access point (DRT-1231),
-# the database is written again and the next attempt routes it in a new
-# session.
-if {[catch {
-  detailed_route \
-    -droute_end_iter $::env(ROUTE_ITERATIONS) \
-    -output_drc $reports/7_route_drc.rpt \
-    -output_maze $build/logs/7_route_repair_maze.log \
-    -verbose 1
-} message]} {
-  # The error's text stands only in the log
-  set text ""
-  set channel [open $log]
-  foreach line [split [read $channel] "\n"] {
-    if {[string match "*ERROR DRT-1231*" $line]} {
-      append text $line "\n"
-    }
-  }
-  close $channel
-  if {![string match *DRT-1231* $message] || $text eq ""} {
-    utl::error FLW 91 "detailed routing after the repair failed: $message"
-  }
-  # The message names the pin as instance/terminal, with the instance's
-  # escapes as the database holds them
-  set cleared 0
-  foreach word [regexp -all -inline {\S+} $text] {
-    set slash [string last / $word]
-    if {$slash < 0} {
-      continue
-    }
-    set inst [$block findInst [string range $word 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set iterm [$inst findITerm [string range $word [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  if {!$cleared} {
-    utl::error FLW 92 "DRT-1231 names no routed net to clear: $text"
-  }
-  write_db $build/7_2_repaired.odb
-  utl::error FLW 93 "DRT-1231: wires of $cleared nets cleared in 7_2_repaired.odb, route again"
-}
-
-# Checks as after the first routing
-set markers 0
-set channel [open $reports/7_route_drc.rpt]
-while {[gets $channel line] >= 0} {
-  if {[string match "violation type:*" [string trim $line]]} {
-    incr markers
-  }
-}
-close $channel
-utl::info FLW 81 "$markers routing violations"
-check_antennas -report_file $reports/7_route_antennas.txt
-if {![design_is_routed]} {
-  utl::error FLW 82 "the design has unrouted nets"
-}
-# Markers left here are for sign-off's routing check to judge, so the run
-# goes on to the final views and the whole sign-off
-if {$markers} {
-  utl::warn FLW 84 "$markers routing violations left, see $reports/7_route_drc.rpt"
-}
+detailed_route_or_clear $reports/7_route_drc.rpt $build/logs/7_route_repair_maze.log $log $build/7_2_repaired.odb
+check_routed_design $reports/7_route_drc.rpt $reports/7_route_antennas.txt
 write_db $build/7_route.odb
 
 # Reports on a fresh extraction
