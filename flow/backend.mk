@@ -13,6 +13,7 @@ export MACRO_LEAD_PS := 120
 # Repair
 export ECO_SETUP_MARGIN_PS := 5
 export ECO_HOLD_MARGIN_PS := 2
+export ECO_OUTPUT_MARGIN_PS := 20
 export SLEW_MARGIN := 25
 export CAP_MARGIN := 10
 export SETUP_PASSES := 10

@@ -68,12 +68,16 @@ utl::info FLW 105 "$slew_swaps flavour steps on the drivers of pins over the sle
 # other check no worse than it was, until the endpoint has its margin. The
 # capturing cell may take either step, since its setup and hold times change
 # with the flavour too.
-proc swap_along_paths {min_max corner margin} {
+proc swap_along_paths {min_max corner margin {select 0} {to {}}} {
   set other [dict get {max min min max} $min_max]
   set step [dict get {max -1 min 1} $min_max]
   set swaps 0
+  set ends {}
+  if {[llength $to]} {
+    set ends [list -to $to]
+  }
   foreach round {1 2 3} {
-    set paths [find_timing_paths -path_delay $min_max -corner $corner -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
+    set paths [find_timing_paths -path_delay $min_max -corner $corner -slack_max $select {*}$ends -group_path_count 200 -endpoint_path_count 1]
     if {![llength $paths]} {
       break
     }
@@ -129,6 +133,10 @@ proc swap_along_paths {min_max corner margin} {
   return $swaps
 }
 utl::info FLW 100 "[swap_along_paths max slow $::env(ECO_SETUP_MARGIN_PS)] setup swaps"
+# Sign-off read the output budget at cim_data[60] 11 ps worse than the flow
+# did (run F), so output paths are held to a margin of their own.
+set margin $::env(ECO_OUTPUT_MARGIN_PS)
+utl::info FLW 111 "[swap_along_paths max slow $margin $margin [all_outputs]] setup swaps on output paths"
 utl::info FLW 110 "[swap_along_paths min fast $::env(ECO_HOLD_MARGIN_PS)] hold swaps"
 
 # Only flavours changed: any other change would need legalization

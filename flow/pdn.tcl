@@ -58,8 +58,24 @@ pdngen -failed_via_report $reports/pdn_failed_macro_vias.rpt
 # bar's stacks join, so that a macro's current also spreads across the M9
 # straps that cross it. Bars of the two nets alternate 0.384 um apart, so a
 # 0.288 um strap keeps 96 nm to the next.
+# A strap end that falls inside a stack's small M8 patch, or just short of
+# one, leaves an edge under the deck's 40 nm minimum (M8.L.1), so the strap
+# reaches to the far side of such a patch.
 set strap_half [expr {[ord::microns_to_dbu $::env(MACRO_M8_WIDTH)] / 2}]
 set inset [ord::microns_to_dbu 0.3]
+set reach [ord::microns_to_dbu 0.1]
+set patch_size [ord::microns_to_dbu 0.3]
+set all_patches {VDD {} VSS {}}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach patch [$swire getWires] {
+      if {![$patch isVia] && [$patch getTechLayer] eq $m8
+          && [$patch getDX] <= $patch_size && [$patch getDY] <= $patch_size} {
+        dict lappend all_patches $net_name [list [$patch xMin] [$patch yMin] [$patch xMax] [$patch yMax]]
+      }
+    }
+  }
+}
 set macro_straps 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -67,6 +83,15 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
+  set patches {VDD {} VSS {}}
+  dict for {net_name list} $all_patches {
+    foreach patch $list {
+      lassign $patch patch_x0 patch_y0 patch_x1 patch_y1
+      if {$patch_x1 >= [$box xMin] && $patch_x0 <= [$box xMax] && $patch_y1 >= [$box yMin] && $patch_y0 <= [$box yMax]} {
+        dict lappend patches $net_name $patch
+      }
+    }
+  }
   set orient [$inst getOrient]
   if {$orient ni {R0 MY}} {
     utl::error FLW 14 "[$inst getName] stands in $orient, and only R0 and MY are handled"
@@ -91,8 +116,21 @@ foreach inst [$block getInsts] {
           set x0 [expr {[$box xMin] + [$bar xMin]}]
           set x1 [expr {[$box xMin] + [$bar xMax]}]
         }
-        odb::dbSBox_create $swire $m8 [expr {max($x0, [$box xMin] + $inset)}] [expr {$y - $strap_half}] \
-          [expr {min($x1, [$box xMax] - $inset)}] [expr {$y + $strap_half}] STRIPE
+        set x0 [expr {max($x0, [$box xMin] + $inset)}]
+        set x1 [expr {min($x1, [$box xMax] - $inset)}]
+        foreach patch [dict get $patches [$net getName]] {
+          lassign $patch patch_x0 patch_y0 patch_x1 patch_y1
+          if {$patch_y1 < $y - $strap_half || $patch_y0 > $y + $strap_half} {
+            continue
+          }
+          if {$patch_x1 >= $x0 - $reach && $patch_x0 < $x0} {
+            set x0 $patch_x0
+          }
+          if {$patch_x0 <= $x1 + $reach && $patch_x1 > $x1} {
+            set x1 $patch_x1
+          }
+        }
+        odb::dbSBox_create $swire $m8 $x0 [expr {$y - $strap_half}] $x1 [expr {$y + $strap_half}] STRIPE
         incr macro_straps
       }
     }
