@@ -306,12 +306,17 @@ views are written with it at 0.
 Power
 -----
 
-The block's grid has straps on M8 (horizontal) and M9 (vertical), 1.2 um wide,
-one of each net every 6.48 um, and the M9 straps are its supply pins. The grid
-is designed to be fed from bumps on a 40 um pitch directly over the block,
-VDD and VSS alternating, and the block's drop is signed off with each bump
-modelled as a 16 um pad of source points on those straps. The chip places
-its bumps to that pattern, or feeds the M9 straps from its own grid.
+The block's grid has straps on M8 (horizontal) and M9 (vertical). The M9
+straps are 1.8 um wide, one of each net every 4.32 um, and they are the
+block's supply pins. The grid is designed to be fed from bumps on a 40 um
+pitch directly over the block, VDD and VSS alternating, and the block's drop
+is signed off with each bump modelled as a 16 um pad of source points on
+those straps. The chip places the block so that bump columns fall at
+x = 25.3 + 40i um and bump rows at y = 1.6 + 40j um in the block's
+coordinates, with VDD where i + j is even. That alignment puts bumps of both
+nets near every SRAM macro; the bumps beyond the block's edges are not
+counted. A chip that cannot keep it, or that feeds the M9 straps from its
+own grid, must run the block's drop analysis again with its own feed points.
 
 Signals route on M1 to M7 and supply on M8 and M9, so the chip routes no
 signal over the block.

@@ -492,19 +492,31 @@ Signals route on M1 to M7 only.
 Power grid
 ----------
 
-Supply straps are on M8 (horizontal) and M9 (vertical) only, 1.2 um wide, with
-one strap of each net every 6.48 um (24 rows) and VDD and VSS 3.24 um apart,
-so each net has 18.5% of each layer. The pitch is shorter than a sketch bank
-is wide (8.36 um), so straps of both nets cross every macro. Single-column via
-stacks run from M9 down to the M2 and M1 rails and to the macros' M4 supply
-pins.
+Supply straps are on M8 (horizontal) and M9 (vertical) only. The M9 straps
+are 1.8 um wide, one of each net every 4.32 um (16 rows) with VDD and VSS
+2.16 um apart, so each net has 41.7% of M9 and straps of both nets cross
+every macro. Single-column via stacks run from M9 down to the M2 and M1 rails
+at every crossing and to the macros' M4 supply pins. pdngen builds no stack
+through a strap, so the M8 straps lie between the rails: one 0.144 um strap
+in every gap, the nets alternating, which keeps 43 nm to the stacks' M8
+patches (the deck wants 40 nm) and gives each net 26.7% of M8. M8 stays off
+the macros while the grid is built, so that their stacks pass, and each
+supply pin bar of a macro then gets a 0.288 um M8 strap of its own net along
+it. Each stack's M6 pad is a 0.070 x 0.032 um bar, so that it closes fewer
+M6 tracks.
 
-The grid is fed from bumps on a 40 um pitch over the block, VDD and VSS
-alternating, each modelled as a 16 um pad of source points on the top straps.
-Each bump then serves 2 x 40 x 40 = 3,200 um².
+The grid is fed from bumps on a 40 um pitch, VDD and VSS alternating, each
+modelled as a 16 um pad of source points on the M9 straps under it. The chip
+places the block so that bump columns fall at x = 25.3 + 40i um and rows at
+y = 1.6 + 40j um, with VDD where i + j is even (``doc/integration.rst``). A
+bump row then runs along each long edge of the sketch band and one across
+the north strip, so every sketch bank has bumps of both nets within about
+28 um.
 
-The static drop is estimated for 50 mW in the block, of which the macros (11 in this estimate, 13 as built)
-take 2 mW each, at the typical corner (0.70 V), against 3% per rail, or 21 mV.
+The first estimate took 50 mW in the block, of which the macros (11 in this
+estimate, 13 as built) take 2 mW each, at the typical corner (0.70 V),
+against 3% per rail, or 21 mV, on a grid of 1.2 um straps every 6.48 um on
+both layers.
 
 - The block draws 50 / 0.70 = 71 mA, or 3.4 uA/um² over 21,167 um², so each
   bump carries about 10.8 mA.
@@ -521,21 +533,28 @@ take 2 mW each, at the typical corner (0.70 V), against 3% per rail, or 21 mV.
   6.48 um, its M1 and M2 (27.9 ohm/um together) drop 0.3 mV. A stack of single
   cuts from M9 to M2 (81 ohm) carrying 11.8 uA adds 1.0 mV.
 
-That gives at most 6.9 mV, or 1.0% of 0.70 V, against 3%. If the cells alone
-take 50 mW (72 mW with the macros), the estimate is 10.3 mV, or 1.5%. The power
-and the drop are measured at sign-off.
+That gave at most 6.9 mV, or 1.0% of 0.70 V. Sign-off then measured 143.2 mW
+on the sustained workload (run D in ``runs/route_five_rows.rst``), 96.6 mW of
+it in the SRAM macros: sign-off takes each macro's power from its Liberty
+view and adds the specification's 2 mW, about 7.9 mW for a sketch bank. On
+that grid it found 30.4% of drop on VDD at a macro and 5.5% at the worst
+standard cell.
 
-As built and measured (``runs/route_five_rows.rst``, run D), the grid falls
-short of this plan. The M8 straps are 0.16 um wide, one between each pair of
-rails at a 1.08 um pitch, not 1.2 um; the stacks have single cuts; and each
-stack's M6 pad is a 0.070 x 0.032 um bar, so that it closes fewer M6 tracks.
-Sign-off measured 143.2 mW on the sustained workload at the typical corner,
-96.6 mW of it in the SRAM macros, against the 72 mW above, and a static drop
-of 30.4% on VDD at a macro (each macro's current enters the analysis at one
-node of one of its pin bars) and 5.5% at the worst standard cell. The M8
-straps also stand 35 nm from the stacks' M8 patches, where the deck wants 40
-nm. The grid is to be reworked: M8 straps clear of the stacks' patches,
-stacks with more cuts, and feeds at both ends of the macros' pin bars.
+Sign-off's solver joins each macro's supply pin bars at their centres and
+draws the macro's whole current there. From a bar's centre the current runs
+along the 0.096 um M4 bar (5.1 ohm per um) to the nearest stack, and from the
+stacks up the few M9 straps over the macro, where M8 was missing. The grid
+was rebuilt for it, each change judged by OpenROAD's drop analysis with the
+layer resistances and instance powers that sign-off used in run D, and feed
+points drawn for each grid, on run D's clock-tree database (``runs/grid_eco.rst``): M9 straps every 4.32 um, so that a strap of each net passes
+within about 2 um of every bar's centre; M8 in every gap and along the macro
+pin bars; and the bump alignment above. The worst drop fell to 6.9% (VDD, at
+the gradient RAM, which has 20 bars of each net against the sketch banks'
+45) and 3.8% (VSS), and to 1.6% and 1.5% at the worst standard cell.
+Run F (``runs/grid_eco.rst``), the first full build with this grid, measured
+6.8% on VDD at the gradient RAM, 3.7% on VSS at a sketch bank and at most
+1.7% at any standard cell, with no M8.S.1 marker. The macros' drop stays
+over the limit and is listed as pending.
 
 Timing budgets
 --------------
@@ -599,6 +618,24 @@ the block in one cycle, and the two 500 ps budgets add up to more than the
 Inside the block, the two one-cycle loops (the sketch add and the table's
 insert-to-lookup compare) are the paths that no further register can cut, so
 they are the first we read in every timing report.
+
+Closure after routing
+---------------------
+
+Setup, hold and slew are repaired on extracted parasitics after the first
+detailed route, and the whole design is then routed again, since rerouting
+only the touched nets stopped on pins without an access point. That reroute
+moves the figures by tens of picoseconds (run D: setup from -0.8 to
+-30.7 ps), so a timing ECO on the routed database follows it. The ECO only
+swaps cells between the kit's threshold-voltage flavours, which keep the
+cell's size and pin shapes, so no cell moves and every wire stays: the
+drivers of pins over the slew limit take the fastest flavour, and cells
+along each failing setup or hold path step one flavour at a time, each swap
+kept only where it helps the path and hurts neither check elsewhere. A
+failing endpoint is raised to 5 ps of setup or 2 ps of hold slack where its
+path allows. A slew violation
+that a faster driver cannot mend needs a larger cell or a buffer, which the
+ECO leaves to the repair before the reroute.
 
 RTL freeze
 ----------

@@ -7,7 +7,7 @@ clocks are ideal and parasitics come from placement. Overflow is the global
 router's count of overflowing edges. Figures at the SRAM pins rest on the
 macros' typical view and are estimates. Each run's record is the file named in
 the first column. ``runs/signoff.csv`` holds the main figures of the run of
-record D, written by ``signoff run signoff/cic.toml --record``; sign-off's
+record, written by ``signoff run signoff/cic.toml --record``; sign-off's
 record check compares every later run with it.
 
 .. list-table::
@@ -126,3 +126,19 @@ record check compares every later run with it.
      - 0
      - router 0; deck 5,478 (M8.S.1)
      - core 207.36 x 129.60 um, 54.2%; IR drop 30.4%
+   * - five rows, one uninterrupted make signoff at 0f28b95, SIGNOFF FAIL on two stale pending rows (grid_eco, E)
+     - sign-off
+     - +12.1 (sign-off)
+     - 0
+     - -5.7 at FF (sign-off)
+     - 0
+     - router 0; deck 5,478 (M8.S.1)
+     - as D; IR drop 30.4%
+   * - new grid and timing ECO at c8b08ca, SIGNOFF FAIL (grid_eco, F)
+     - sign-off
+     - -10.1 at cim_data[60] (sign-off); registers met
+     - 0 (ECO)
+     - +1.2 at FF (sign-off)
+     - 0
+     - router 0; deck 22 (M8.L.1)
+     - 69,650 cells, 54.2%; IR drop 6.8%
