@@ -256,4 +256,8 @@ Sign-off::
   placed cells, 54.2% utilization, SLVT 20.7% of cells; macro clock lead
   118.9 to 145.0 ps at SS and 74.0 to 90.8 ps at FF; tree slew 68.4 ps at SS.
 
+The layout pictures ``runs/grid_eco.png`` and ``runs/grid_eco_gds.png`` are
+drawn from run F's final database and GDS by ``make layout-picture`` and
+``flow/backend_layout_png.py``.
+
 RUN_G
