@@ -260,4 +260,3 @@ The layout pictures ``runs/grid_eco.png`` and ``runs/grid_eco_gds.png`` are
 drawn from run F's final database and GDS by ``make layout-picture`` and
 ``flow/backend_layout_png.py``.
 
-RUN_G
