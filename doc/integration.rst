@@ -340,13 +340,13 @@ see it.
      - Measured
    * - power in the workload, TT
      - about 50 mW, 22 mW of it in the macros
-     - to be measured
+     - 143.4 mW, 96.6 mW of it in the macros (run G)
    * - static drop per rail
      - under 1.5%, against 3%
-     - to be measured
-   * - leakage, SS
+     - 6.8% (VDD) and 3.7% (VSS) at SRAM macros, at most 1.7% at standard cells (run G)
+   * - leakage, TT
      -
-     - to be measured
+     - 1.9 mW (run G)
 
 Hand-off
 --------

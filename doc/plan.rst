@@ -551,10 +551,11 @@ within about 2 um of every bar's centre; M8 in every gap and along the macro
 pin bars; and the bump alignment above. The worst drop fell to 6.9% (VDD, at
 the gradient RAM, which has 20 bars of each net against the sketch banks'
 45) and 3.8% (VSS), and to 1.6% and 1.5% at the worst standard cell.
-Run F (``runs/grid_eco.rst``), the first full build with this grid, measured
+Runs F and G (``runs/grid_eco.rst``), full builds with this grid, measured
 6.8% on VDD at the gradient RAM, 3.7% on VSS at a sketch bank and at most
-1.7% at any standard cell, with no M8.S.1 marker. The macros' drop stays
-over the limit and is listed as pending.
+1.7% at any standard cell; run G's layout has no deck marker outside the
+rules that stock blocks break. The macros' drop stays over the limit and is
+listed as pending.
 
 Timing budgets
 --------------

@@ -256,7 +256,67 @@ Sign-off::
   placed cells, 54.2% utilization, SLVT 20.7% of cells; macro clock lead
   118.9 to 145.0 ps at SS and 74.0 to 90.8 ps at FF; tree slew 68.4 ps at SS.
 
+Run G: the run of record at commit ``1d4a41a``
+----------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+``1d4a41a``, uninterrupted, 01:37 to 03:27, ending with exit status 0.
+Detailed routing reached 0 markers after round 6 (18,915 and 3,970 after
+rounds 0 and 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS at SS (ps)
+     - hold WNS at FF (ps)
+     - slew violations
+   * - detailed route
+     - -1.5
+     - +1.9
+     - 275
+   * - repair and full reroute
+     - -14.4
+     - -2.6
+     - 100
+   * - timing ECO (44 cells swapped, 53 flavour steps for slew)
+     - +7.8
+     - +3.5
+     - 63
+   * - sign-off
+     - +7.8
+     - +2.1
+     - 63 at SS, 31 at TT, 22 at FF
+
+The ECO took one setup swap and one hold swap; every output path already
+had its 20 ps in the flow's timing. The final stage read +1.6 ps of hold at
+FF where the ECO read +3.5 ps and sign-off +2.1 ps. Hold buffers are 4.16%
+of the standard-cell area.
+
+Sign-off::
+
+  SIGNOFF OPEN cic (not signed off): 25 passed; open: ir, electrical; not
+  applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  own checks: 0 failed outside signoff/pending
+
+- Slack: setup +7.8 ps at SS (the output budgets met), hold +2.1 ps at FF,
+  in both modes.
+- DRC: no marker outside the rules that stock blocks break; LVS and the
+  routing check pass.
+- IR drop: 6.8% on VDD at the gradient RAM and 3.7% on VSS at the fifth
+  row's east bank, both pending; the worst standard cell drops 1.7% (VDD)
+  and 1.4% (VSS).
+- Slew: 63 pins over at SS (worst 225 ps), 31 at TT, 22 at FF, pending.
+- Power 143.4 mW at TT (96.6 mW in the macros), leakage 1.9 mW; 69,711
+  placed cells, 54.2% utilization, SLVT 20.7% of cells; macro clock lead
+  116.9 to 144.6 ps at SS and 72.8 to 90.5 ps at FF; tree slew 72.1 ps at
+  SS; scan shift through all 16 chains on the final netlist.
+
+``runs/signoff.csv`` holds G's main figures, written by its ``--record``.
 The layout pictures ``runs/grid_eco.png`` and ``runs/grid_eco_gds.png`` are
-drawn from run F's final database and GDS by ``make layout-picture`` and
+drawn from G's final database and GDS by ``make layout-picture`` and
 ``flow/backend_layout_png.py``.
+
+Not run: the hand-off views (``make views``) were not rebuilt from run G's
+database.
 

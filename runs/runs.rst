@@ -142,3 +142,11 @@ record check compares every later run with it.
      - 0
      - router 0; deck 22 (M8.L.1)
      - 69,650 cells, 54.2%; IR drop 6.8%
+   * - run of record at 1d4a41a, SIGNOFF OPEN (grid_eco, G)
+     - sign-off
+     - +7.8 (sign-off)
+     - 0
+     - +2.1 at FF (sign-off)
+     - 0
+     - router 0; deck 0 outside stock rules
+     - 69,711 cells, 54.2%; IR drop 6.8%

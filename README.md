@@ -14,7 +14,7 @@ Yosys and OpenROAD Tcl flow.
 
 ![routed layout](runs/grid_eco.png)
 
-The final database of run F (207.36 x 129.60 um core), made by
+The final database of run G (207.36 x 129.60 um core), made by
 `make layout-picture PICTURE_DB=build/cic/8_final.odb PICTURE_PNG=runs/grid_eco.png`: macros dark grey,
 flops coloured by unit (sketch blue, gradient monitor green, table red,
 message queue orange, descriptor pipe purple, pass-through brown, registers
@@ -24,30 +24,29 @@ over everything, is `runs/grid_eco_gds.png`, drawn by
 
 ## Targets and results
 
-Figures are from run F in `runs/grid_eco.rst` unless a row says otherwise:
-`make signoff` in a fresh clone of commit `c8b08ca` with an empty `build/`,
+Figures are from run G, the run of record in `runs/grid_eco.rst`: `make
+signoff` in a fresh clone of commit `1d4a41a` with an empty `build/`,
 uninterrupted, from synthesis to GDS, the whole sign-off and our own checks.
-The design is **not signed off**: that run ended in SIGNOFF FAIL (23 checks
-pass; drc and slack failed outside the pending list, ir and electrical are
-open). Commit `1d4a41a` mends both failures and updates `signoff/pending`;
-no full run of it is recorded here yet.
+The design is **not signed off**: the run ended in SIGNOFF OPEN (25 checks
+pass; ir and electrical are open, each on the pending list), and all our
+own checks passed.
 
 | target (specification) | measured | where |
 | --- | --- | --- |
-| core clock 941 ps at SS, OCV 5%, setup uncertainty 28 ps | met on every register; the output budget at `cim_data[60]` missed by 10.1 ps at SS | sign-off `slack` |
-| hold uncertainty 5 ps, at FF too | +1.2 ps at FF, in both modes | sign-off `slack` |
-| maximum transition 120 ps | 67 pins over at SS (worst 230 ps), 29 at TT, 18 at FF; tree slew 68.4 ps at SS | sign-off `electrical`, own clock check |
+| core clock 941 ps at SS, OCV 5%, setup uncertainty 28 ps | +7.8 ps at SS, output budgets included; met at TT and FF | sign-off `slack` |
+| hold uncertainty 5 ps, at FF too | +2.1 ps at FF, in both modes; 5,693 hold buffers, 4.16% of the standard-cell area | sign-off `slack` |
+| maximum transition 120 ps | 63 pins over at SS (worst 225 ps), 31 at TT, 22 at FF; tree slew 72.1 ps at SS | sign-off `electrical`, own clock check |
 | throughput at least 981 per 1,000 cycles | 984 | sign-off `bench`, run `workload` |
 | latency at most 8 cycles | 8 | sign-off `bench`, run `workload` |
-| about 50,000 cells | 45,851 logic cells (47,999 with buffers) at synthesis; 69,650 placed cells, no fill or taps | sign-off `size`, `placement` |
+| about 50,000 cells | 45,851 logic cells (47,999 with buffers) at synthesis; 69,711 placed cells, no fill or taps | sign-off `size`, `placement` |
 | rectangle 1.6:1 | core 207.36 x 129.60 um, die 209.52 x 131.76 um | sign-off `placement` |
-| 53% utilization | 54.2% of the core (cells 9,983.8 um², macros 4,447.5 um², taps) | sign-off `placement`, own floorplan check |
-| SLVT at most 35% of cells | 20.7% of 69,650 cells | own floorplan check |
+| 53% utilization | 54.2% of the core (cells 9,988.0 um², macros 4,447.5 um², taps) | sign-off `placement`, own floorplan check |
+| SLVT at most 35% of cells | 20.7% of 69,711 cells | own floorplan check |
 | signals on M1 to M7, supply on M8 and M9 | no router marker; no open or short; nothing above M7 | sign-off `routing`, own floorplan check |
-| clean layout | LVS: pins and ports on their nets (traced; the kit has no LVS deck); DRC: no M8.S.1 marker, 22 of M8.L.1 at macro M8 strap ends (mended in `1d4a41a`) | sign-off `drc`, `lvs` |
+| clean layout | LVS: pins and ports on their nets (traced; the kit has no LVS deck); DRC: no marker outside the rules that stock blocks break | sign-off `drc`, `lvs` |
 | static IR drop 3% per rail | 6.8% (VDD) at the gradient RAM and 3.7% (VSS) at a sketch bank; at most 1.7% at any standard cell | sign-off `ir` |
-| power of the sustained workload | 143.3 mW at TT, 96.6 mW of it in the SRAM macros | sign-off `power` |
-| macro clock lead 80 to 160 ps at SS, 40 ps at FF | 118.9 to 145.0 ps at SS, 74.0 to 90.8 ps at FF, in both modes | own clock check |
+| power of the sustained workload | 143.4 mW at TT, 96.6 mW of it in the SRAM macros; leakage 1.9 mW | sign-off `power` |
+| macro clock lead 80 to 160 ps at SS, 40 ps at FF | 116.9 to 144.6 ps at SS, 72.8 to 90.5 ps at FF, in both modes | own clock check |
 | coverage 90% of lines and branches | 100% and 100% | sign-off `coverage` |
 | mutants 26 of 30, 14 of 20 in control | 28 of 30, 20 of 20 | sign-off `mutants` |
 | scan: 16 chains, shift at 100 MHz | 16 chains, every flop shifts through on the final netlist | own scan shift check |
@@ -67,7 +66,8 @@ to GDS (synthesis, floorplan, power grid, placement with scan stitching,
 clock trees, global and detailed routing, repair on extracted parasitics
 with a full reroute, a timing ECO by flavour swaps, fill, GDS), `make signoff`
 with the project's own checks, run uninterrupted from a clean clone at a
-single commit (run E at `0f28b95`, run F at `c8b08ca`), the hand-off views
+single commit (runs E, F and G; G at `1d4a41a` is the run of record), the
+flow's own power grid with its bump alignment, the hand-off views
 (`make views`), and CI (`make ci`: bench, coverage, mutants, four-state
 check, flow through placement and its checks).
 
@@ -76,12 +76,9 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   3.7% on VSS at a sketch bank, against 3%. Sign-off's solver draws a
   macro's whole current at the centres of its pin bars, and the gradient
   RAM has only 20 bars of each net;
-- maximum transition: 67 pins over 120 ps at SS, on long wires from the
+- maximum transition: 63 pins over 120 ps at SS, on long wires from the
   message queue's flops and to the cim_data outputs, which need larger
   drivers or buffers rather than the ECO's flavour swaps;
-- the fixes of commit `1d4a41a` (macro M8 strap ends against M8.L.1, a
-  20 ps margin on output paths in the ECO), which need a full run to show
-  them;
 - the production ECO revision.
 
 ## Layout of the repository
