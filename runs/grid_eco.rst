@@ -317,6 +317,8 @@ The layout pictures ``runs/grid_eco.png`` and ``runs/grid_eco_gds.png`` are
 drawn from G's final database and GDS by ``make layout-picture`` and
 ``flow/backend_layout_png.py``.
 
-Not run: the hand-off views (``make views``) were not rebuilt from run G's
-database.
+``make views`` then ran in the same clone on G's final database and wrote
+every hand-off view (abstract, a timing model for each of SS, TT and FF,
+netlist, SPEF, SDC for both modes, pins, scan chains) without an error. The
+views were not read back or checked at a chip level.
 
