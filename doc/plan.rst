@@ -360,6 +360,10 @@ cells with buffers and 10,934 flops) comes nearest the planned 50,000, so
 the cell area for the tree, repeaters, repair and hold buffers, and at 53% and
 1.6:1 gets a core of 207.36 x 129.60 um, rounded to pairs of rows. (A 15%
 allowance was tried first, and placement alone filled that outline to 53.8%.)
+The outline was frozen with the RTL at that core, in a die of 209.52 x
+131.76 um (27,607 um²) with a 1.08 um margin. The floorplan script now holds
+these dimensions as numbers and only reports the measured area, so that a new
+synthesis cannot move the outline that chip integration plans with.
 The placed design fills 49.8% of the core. The derivations below use the first
 estimate's 184 x 115 um where they were made before the measurement, and still
 hold in the larger core.

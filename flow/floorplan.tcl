@@ -49,8 +49,9 @@ foreach inst [$block getInsts] {
 utl::info FLW 2 "$swapped flops swapped for scan flops"
 
 # Outline
-# The core holds the measured cells with an allowance for the clock tree,
-# repeaters and repair, plus the macros, at the planned utilization.
+# The core was frozen with the RTL (its derivation from the measured cell
+# area is in the plan), so that the outline given to chip integration
+# cannot drift with a new synthesis. The area measured now is only reported.
 set cell_area 0
 set macro_area 0
 foreach inst [$block getInsts] {
@@ -64,9 +65,8 @@ foreach inst [$block getInsts] {
 }
 set row_height 0.270
 set site_width 0.054
-set core_area [expr {($cell_area * (1 + $::env(AREA_ALLOWANCE)) + $macro_area) / $::env(UTILIZATION)}]
-set core_height [expr {round(sqrt($core_area / $::env(ASPECT_RATIO)) / (2 * $row_height)) * 2 * $row_height}]
-set core_width [expr {round($core_height * $::env(ASPECT_RATIO) / $site_width) * $site_width}]
+set core_width 207.36
+set core_height 129.60
 set margin $::env(CORE_MARGIN)
 set core_x0 $margin
 set core_y0 $margin

@@ -32,7 +32,6 @@ export CLOCK_PERIOD_PS := 941
 # Floorplan
 export UTILIZATION := 0.53
 export ASPECT_RATIO := 1.6
-export AREA_ALLOWANCE ?= 0.30
 export CORE_MARGIN := 1.08
 export PASS_STRIP := 20
 export SKETCH_CHANNEL := 18

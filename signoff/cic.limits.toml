@@ -93,3 +93,8 @@ min = 981
 [[goal]]
 figure = "bench_latency_cycles"
 max = 8
+
+# Outline frozen with the RTL: core 207.36 x 129.60 um at 1.6:1, 53% utilization, die 209.52 x 131.76 um
+[[goal]]
+figure = "die_area_um2"
+max = 27607
