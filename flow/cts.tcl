@@ -12,27 +12,45 @@ proc pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Macro clock pins off the core clock
-# The tree builder would put the SRAMs on a macro subtree that arrives at an
-# arbitrary time. Their pins wait on a net of their own until the register
-# tree is built, and then get a hand-built branch.
+# Macro clock gates off the core clock
+# Each macro port's clock comes through a clock gate of its own, which
+# stands by the pin. The tree builder would put those gates on a subtree that
+# arrives at an arbitrary time, so their clock pins wait on a net of their
+# own until the register tree is built, and then get a hand-built branch.
 set core_clock [$block findNet clk]
 set macro_clock [odb::dbNet_create $block clk_macro]
 $macro_clock setSigType CLOCK
 set macro_pins {}
+set gate_macro {}
+set macro_points {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] eq $core_clock} {
-      $iterm disconnect
-      $iterm connect $macro_clock
-      lappend macro_pins $iterm
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      set gate [$driver getInst]
+      if {![$driver isOutputSignal] || ![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+      }
+      set gate_clock [$gate findITerm CLK]
+      if {[$gate_clock getNet] ne $core_clock} {
+        utl::error FLW 66 "[$gate getName] gates [$inst getName]/[[$iterm getMTerm] getName] but is not on clk"
+      }
+      $net setSigType CLOCK
+      $gate_clock disconnect
+      $gate_clock connect $macro_clock
+      lappend macro_pins $gate_clock
+      dict set gate_macro [$gate getName] $inst
+      dict lappend macro_points $inst [pin_centre $iterm]
     }
   }
 }
-utl::info FLW 60 "[llength $macro_pins] macro clock pins set aside"
+utl::info FLW 60 "[llength $macro_pins] macro clock gates set aside"
 
 # Clock gates
 # The gates come from synthesis at x1, which gives over 90 ps at the root
@@ -108,26 +126,22 @@ proc mean_point {points} {
 set clock_pin [pin_centre [lindex [[$block findBTerm clk] getBPins] 0]]
 set clock_pin [list [lindex $clock_pin 0] [expr {min([lindex $clock_pin 1], [$core yMax] - 2 * $dbu)}]]
 set band_top [$core yMax]
-foreach iterm $macro_pins {
-  if {[[[$iterm getInst] getMaster] getName] eq "fakeregfile_128x64"} {
-    set band_top [expr {min($band_top, [[[$iterm getInst] getBBox] yMax])}]
+dict for {inst points} $macro_points {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    set band_top [expr {min($band_top, [[$inst getBBox] yMax])}]
   }
 }
 
-# Leaves: each stands 1.5 um in front of its macro's clock pins
+# Leaves: each stands 1.5 um in front of its macro's clock pins and drives
+# that macro's gates
 set branch_master BUFx12f_ASAP7_75t_$::env(MACRO_CLOCK_VT)
 set groups {north_west {} north_east {} band_west {} band_east {}}
 set leaf_nets {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
+dict for {inst points} $macro_points {
   set pins {}
-  set points {}
   foreach iterm $macro_pins {
-    if {[$iterm getInst] eq $inst} {
+    if {[dict get $gate_macro [[$iterm getInst] getName]] eq $inst} {
       lappend pins $iterm
-      lappend points [pin_centre $iterm]
     }
   }
   lassign [mean_point $points] x y
@@ -145,7 +159,7 @@ foreach inst [$block getInsts] {
     $iterm connect $net
   }
   lappend leaf_nets $net
-  set side [expr {[lindex [pin_centre [lindex $pins 0]] 1] >= $band_top ? "north" : "band"}]
+  set side [expr {[lindex $points 0 1] >= $band_top ? "north" : "band"}]
   append side [expr {$x < [lindex $clock_pin 0] ? "_west" : "_east"}]
   dict lappend groups $side [list $name $x $y]
 }

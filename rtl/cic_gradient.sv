@@ -89,6 +89,7 @@ module cic_gradient
 
   cic_sram_2p_64x64 u_store (
     .clk          (clk),
+    .test_enable  (scan_en),
     .read_enable  (in_valid),
     .read_address (in_queue),
     .read_data    (stored),

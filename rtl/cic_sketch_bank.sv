@@ -76,6 +76,7 @@ module cic_sketch_bank (
   // counter memory
   cic_sram_2p_128x64 u_memory (
     .clk          (clk),
+    .test_enable  (scan_en),
     .read_enable  (s1_read),
     .read_address (s1_address),
     .read_data    (read_data),

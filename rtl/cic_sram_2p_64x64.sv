@@ -1,6 +1,10 @@
 // Two-port 64x64 register file behind a wrapper
+// Each port's clock is gated by its enable. The macro charges its clock-pin
+// energy on every edge whether or not the port is used, so a free-running
+// clock made the macros most of the block's power and of its supply drop.
 module cic_sram_2p_64x64 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        read_enable,
   input  logic [5:0]  read_address,
   output logic [63:0] read_data,
@@ -10,12 +14,29 @@ module cic_sram_2p_64x64 (
   input  logic [63:0] write_mask
 );
 
+  logic read_clk;
+  logic write_clk;
+
+  cic_clock_gate u_read_gate (
+    .clk        (clk),
+    .enable     (read_enable),
+    .test_enable(test_enable),
+    .gated_clk  (read_clk)
+  );
+
+  cic_clock_gate u_write_gate (
+    .clk        (clk),
+    .enable     (write_enable),
+    .test_enable(test_enable),
+    .gated_clk  (write_clk)
+  );
+
   fakeregfile_64x64 u_macro (
-    .rclk     (clk),
+    .rclk     (read_clk),
     .ren_in   (read_enable),
     .raddr_in (read_address),
     .rdata_out(read_data),
-    .wclk     (clk),
+    .wclk     (write_clk),
     .wen_in   (write_enable),
     .waddr_in (write_address),
     .wdata_in (write_data),

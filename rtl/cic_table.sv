@@ -216,6 +216,7 @@ module cic_table
   for (genvar m = 0; m < 2; m++) begin : g_macro
     cic_sram_1p_256x64 u_sram (
       .clk         (clk),
+      .test_enable (scan_en),
       .enable      (macro_enable[m]),
       .write_enable(macro_write),
       .address     (macro_address),
