@@ -94,9 +94,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Macro branch
-# One leaf buffer in front of each macro's clock pins, a driver for each
-# quarter (north of the band or in it, west or east of the clock pin), and a
-# root at the clock pin. Delay stages ahead of the root then set the lead.
+# A driver for each quarter of the macros' gates and a root at the clock
+# pin. Delay stages ahead of the root then set the lead.
 proc clock_buffer {name master location input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
@@ -132,54 +131,40 @@ dict for {inst points} $macro_points {
   }
 }
 
-# Leaves: each stands 1.5 um in front of its macro's clock pins and drives
-# that macro's gates
+# Quarters: the gates of each macro hang on the driver of its quarter (north
+# of the band or in it, west or east of the clock pin). The gates stand by
+# the macro pins already, so the branch has no leaf buffers.
 set branch_master BUFx12f_ASAP7_75t_$::env(MACRO_CLOCK_VT)
 set groups {north_west {} north_east {} band_west {} band_east {}}
-set leaf_nets {}
 dict for {inst points} $macro_points {
-  set pins {}
-  foreach iterm $macro_pins {
-    if {[dict get $gate_macro [[$iterm getInst] getName]] eq $inst} {
-      lappend pins $iterm
-    }
-  }
   lassign [mean_point $points] x y
-  set box [$inst getBBox]
-  set step [expr {round(1.5 * $dbu)}]
-  if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
-    set x [expr {[$box xMin] - $step - [[[ord::get_db] findMaster $branch_master] getWidth]}]
-  } else {
-    set x [expr {[$box xMax] + $step}]
-  }
-  set name macro_clock_leaf_[llength $leaf_nets]
-  set net [clock_buffer $name $branch_master [list $x $y] ""]
-  foreach iterm $pins {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  lappend leaf_nets $net
   set side [expr {[lindex $points 0 1] >= $band_top ? "north" : "band"}]
   append side [expr {$x < [lindex $clock_pin 0] ? "_west" : "_east"}]
-  dict lappend groups $side [list $name $x $y]
+  foreach iterm $macro_pins {
+    if {[dict get $gate_macro [[$iterm getInst] getName]] eq $inst} {
+      dict lappend groups $side [list $iterm $x $y]
+    }
+  }
 }
-odb::dbNet_destroy $macro_clock
 
-# Root and trunk buffers
+# Root and quarter drivers
 set root_net [clock_buffer macro_clock_root BUFx16f_ASAP7_75t_$::env(MACRO_CLOCK_VT) $clock_pin ""]
-dict for {group leaves} $groups {
-  if {![llength $leaves]} {
+dict for {group members} $groups {
+  if {![llength $members]} {
     continue
   }
   set points {}
-  foreach leaf $leaves {
-    lappend points [lrange $leaf 1 2]
+  foreach member $members {
+    lappend points [lrange $member 1 2]
   }
   set net [clock_buffer macro_clock_$group $branch_master [mean_point $points] $root_net]
-  foreach leaf $leaves {
-    [[$block findInst [lindex $leaf 0]] findITerm A] connect $net
+  foreach member $members {
+    set iterm [lindex $member 0]
+    $iterm disconnect
+    $iterm connect $net
   }
 }
+odb::dbNet_destroy $macro_clock
 
 # Delay stages from the clock pin until the mean lead at SS is within half
 # a stage (about 8 ps) of the target. The lead is taken against the mean

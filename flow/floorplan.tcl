@@ -116,9 +116,17 @@ set table_west_x [expr {$table_east_x - $::env(TABLE_CHANNEL) - $table_width}]
 place_block [lindex $table_banks 0] $table_west_x $table_y MY
 place_block [lindex $table_banks 1] $table_east_x $table_y R0
 
+# The gradient store draws more current for its size than any other macro,
+# and the bumps of its column alternate VDD and VSS every pitch. Flush north
+# it stood on a VSS bump and 12 to 40 um from the nearest VDD bump, and the
+# M9 straps over that distance took most of its drop. It stands halfway
+# between two bump rows instead, as far north as that allows.
 set gradient_master [$db findMaster fakeregfile_64x64]
-set gradient_y [expr {$core_y1 - [$gradient_master getHeight] / 1e3}]
-place_block $gradient_store [expr {$core_x0 + $edge_strip}] $gradient_y MY
+set gradient_height [expr {[$gradient_master getHeight] / 1e3}]
+set pitch $::env(BUMP_PITCH)
+set gradient_middle [expr {$::env(BUMP_Y0) + $pitch / 2.0 + $pitch * \
+  floor(($core_y1 - $gradient_height / 2 - $::env(BUMP_Y0) - $pitch / 2.0) / $pitch)}]
+place_block $gradient_store [expr {$core_x0 + $edge_strip}] [expr {$gradient_middle - $gradient_height / 2}] MY
 
 # Sketch band across the middle: each row's banks face their channel, the
 # west bank mirrored, and neighbouring rows stand back to back.

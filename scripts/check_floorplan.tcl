@@ -110,9 +110,17 @@ check sketch_band [expr {[llength $problems] == 0}] \
   [expr {[llength $problems] ? [join $problems ", "] : "$band_rows facing pairs back to back, [llength $north_pair] banks in the north strip"}]
 
 set problems {}
-foreach inst [concat $tables $stores $north_pair] {
+foreach inst [concat $tables $north_pair] {
   if {[um [expr {[$core yMax] - [[$inst getBBox] yMax]}]] > 0.1} {
     lappend problems "[$inst getName] not at the north edge"
+  }
+}
+# The gradient store stands halfway between two bump rows
+foreach inst $stores {
+  set middle [um [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]]
+  set offset [expr {fmod($middle - $::env(BUMP_Y0), $::env(BUMP_PITCH)) - $::env(BUMP_PITCH) / 2.0}]
+  if {abs($offset) > 0.1} {
+    lappend problems [format "%s %.2f um off the middle between bump rows" [$inst getName] $offset]
   }
 }
 if {[[[lindex $tables 0] getBBox] xMin] < [[[lindex $stores 0] getBBox] xMax]} {
@@ -139,7 +147,7 @@ foreach inst $macros {
   }
 }
 check north_macros [expr {[llength $problems] == 0}] \
-  [expr {[llength $problems] ? [join $problems ", "] : "[expr {[llength $north_pair] ? "table pair, gradient store and fifth row" : "table pair and gradient store"}] flush north, strips clear"}]
+  [expr {[llength $problems] ? [join $problems ", "] : "[expr {[llength $north_pair] ? "table pair and fifth row" : "table pair"}] flush north, gradient store between bump rows, strips clear"}]
 
 # Keep-outs: no cell inside a macro's halo
 # After routing, fill and the macro clock branch's leaf buffers, which stand
