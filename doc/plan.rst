@@ -212,8 +212,23 @@ descriptor stages, the message entries and the register groups. Each gate's
 enable is the functional enable OR the domain's synchronized reset, so that
 gated flops see their reset.
 
-The macros' clock pins hang on a short branch of their own that arrives 80 to
-160 ps before the registers' mean at SS, and at least 40 ps before it at FF.
+Each macro port's clock passes through a clock gate of its own in the macro's
+wrapper, enabled by that port's access enable (the read or write enable of a
+two-port macro, the chip enable of a single-port one), with ``scan_en`` on its
+test enable. The macros' Liberty views charge 1.345 pJ on every edge of each
+clock pin whether the port is used or not, so with free-running clocks the
+macros took 96.6 of the block's 143.4 mW on the sustained workload (run G).
+In that workload a sketch bank is read and written on about half of the
+cycles, and the gradient store on about 85% (one depth update in most cycles),
+while the table macros are used on every lookup. The gate's latch takes its
+enable against the early macro clock described next, at the same edge at
+which the macro samples that enable, so the gate adds only its own setup
+time to the enable's path.
+
+The macros' gates hang on a short branch of their own that arrives 80 to
+160 ps before the registers' mean at SS, and at least 40 ps before it at FF,
+measured at the macro pins. A driver for each quarter of the macros feeds the
+gates, which stand by the macro pins.
 The two bounds come from the buffers' corner ratio. A BUFx12f driving 15 fF
 takes 27.0 ps at SS and 14.6 ps at FF in LVT, a ratio of 1.85 (1.7 in SLVT and
 2.05 in RVT, from the kit's Liberty). So an 80 ps advance at SS is still
@@ -405,8 +420,11 @@ Neighbouring pairs stand back to back with their pinless edges abutted.
   2 um halos too, 14 x 33.6 = 470 um² remains, and the fill is 64%.
 
 The table macros stand flush with the north edge in the east, facing each other
-across their compare logic, and the gradient RAM stands flush with the north
-edge in the west, by the depth-update pins. The table pair is 2 x 16.72 + 20 =
+across their compare logic, and the gradient RAM stands in the west, by the
+depth-update pins. It draws more current for its size than any other macro,
+so it stands halfway between two bump rows of its bump column (centred at
+y = 101.6 um), not flush with the north edge, where it sat on a VSS bump and
+12 to 40 um from the nearest VDD bump (see Power grid). The table pair is 2 x 16.72 + 20 =
 53.4 um wide with its compare channel. The table macros are 42 um tall, and we
 keep 10 um of rows between them and the band, so the band cannot sit at the
 centre of a 115 um core (40.7 um up). It moves south until its top is
@@ -511,7 +529,7 @@ M6 tracks.
 
 The grid is fed from bumps on a 40 um pitch, VDD and VSS alternating, each
 modelled as a 16 um pad of source points on the M9 straps under it. The chip
-places the block so that bump columns fall at x = 25.3 + 40i um and rows at
+places the block so that bump columns fall at x = 25.1 + 40i um and rows at
 y = 1.6 + 40j um, with VDD where i + j is even (``doc/integration.rst``). A
 bump row then runs along each long edge of the sketch band and one across
 the north strip, so every sketch bank has bumps of both nets within about

@@ -188,10 +188,10 @@ while 1 {
   incr stages
 }
 
-# Constraints again, with port budgets on the built tree
+# Constraints again, with port budgets on the built tree and its wires
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_flow_constraints
-estimate_parasitics -placement
 report_stage_timing 5_cts_before_repair
 report_hold_histogram $reports/5_cts_hold_before_repair.txt
 report_clock_skew -digits 1 > $reports/5_cts_skew.txt

@@ -10,8 +10,6 @@ source [file join [file dirname [info script]] backend_common.tcl]
 source [file join [file dirname [info script]] extraction.tcl]
 read_db $build/7_route.odb
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_flow_constraints
 set_flow_parasitics
 set_flow_dont_use
 
@@ -29,9 +27,14 @@ proc flavour_master {master step} {
   return [expr {$other eq "NULL" ? "" : $other}]
 }
 
+# The port budgets count from the clock's mean arrival at the moment the
+# constraints are read, so the parasitics come first. Read the other way
+# round, an input path's hold read 2 ps better than sign-off's (run G).
 foreach corner {slow fast} {
   read_spef -corner $corner $build/7_route.spef
 }
+set ::clock_tree_built 1
+read_flow_constraints
 report_stage_timing 7_3_eco_before
 
 set masters {}
