@@ -237,3 +237,58 @@ The specification
        second and the core reset comes from the third, one edge later.
      - Sign-off crossings check. ``bench run reset_core``: ready low by the
        fourth edge after ``rst_n`` falls.
+
+Gated macro clocks
+------------------
+
+Gating each macro port's clock with its access enable changed the clocking,
+so the change was read the same way, by a reader who had no part in it, with
+the RTL, the clock-tree script and the macros' views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - G1
+     - The gate adds its delay between the macro branch and the macro pin.
+       With the branch unchanged, the lead at the macro pins fell to 79.9 to
+       97.5 ps at SS (57.4 to 69.8 ps at FF) with no delay stage, under the
+       80 ps bound, and delay stages can only lower it further.
+     - high
+     - Fixed. The gates stand 2 to 5 um from their pins, so the branch lost
+       its leaf buffers and the quarter drivers drive the gates. A trial
+       placement then gave 91.6 to 113.2 ps at SS and 64.1 to 79.2 ps at FF.
+     - ``make clock-check`` on the final database, in every full build.
+   * - G2
+     - The change was made for the supply drop, but the worst drop is at the
+       gradient store, whose ports are enabled on 5,998 (read) and 5,994
+       (write) of the workload's 6,000 cycles: a taken depth update is
+       followed at once by the next. Its current does not change.
+     - medium
+     - No change in the RTL. The gradient store's drop is treated in the
+       floorplan and the grid (plan, Power grid); the gates save power at
+       the sketch banks only.
+     - Sign-off's power and ir checks in the next full build.
+   * - G3
+     - The saving was expected to be most of the macros' 96.6 mW. Each clock
+       pin costs 2.86 mW at full rate; the sketch banks' ports are enabled on
+       38.8% to 62.8% of the workload's cycles and the table macros on 99.5%
+       and 99.95%, so about 28 mW is saved and the macros come to about
+       68.5 mW (an estimate on the typical-only views).
+     - low
+     - None needed. The plan gives the duties and the saving.
+     - Sign-off's power check in the next full build.
+
+Checked and found sound: each gate's enable comes from a register through a
+few gates at most and has over 500 ps of slack at SS against the early macro
+clock; the macro models and views act only on enabled edges, and every user
+of read data takes it one edge after an enabled read or ignores it, so
+removing idle edges changes no function; ``scan_en`` holds every gate open in
+shift, as the free-running clock did; the initialisation writes pass through
+the same enables, and the four-state check passes; each macro's gates stand
+within 1 um of each other.

@@ -218,9 +218,11 @@ two-port macro, the chip enable of a single-port one), with ``scan_en`` on its
 test enable. The macros' Liberty views charge 1.345 pJ on every edge of each
 clock pin whether the port is used or not, so with free-running clocks the
 macros took 96.6 of the block's 143.4 mW on the sustained workload (run G).
-In that workload a sketch bank is read and written on about half of the
-cycles, and the gradient store on about 85% (one depth update in most cycles),
-while the table macros are used on every lookup. The gate's latch takes its
+In that workload a sketch bank's ports are enabled on 39% to 63% of the
+cycles, while the gradient store (a taken depth update is followed at once by
+the next) and the table macros (a lookup every cycle) are enabled on over
+99%. The gates therefore save about 28 mW, all at the sketch banks (an
+estimate from the bench's enable counts and the typical-only views). The gate's latch takes its
 enable against the early macro clock described next, at the same edge at
 which the macro samples that enable, so the gate adds only its own setup
 time to the enable's path.
