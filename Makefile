@@ -15,8 +15,9 @@ help:
 	@echo "make place       flow through placement (build/cic)"
 	@echo "make early       sign-off's early checks on the placed database"
 	@echo "make ci          what CI runs"
-	@echo "make signoff     the flow from a clean checkout to GDS, then the whole sign-off and our own checks"
-	@echo "make views       hand-off views from the final database (build/cic/views)"
+	@echo "make signoff     both revisions from a clean checkout to GDS, their sign-offs, our own checks and the views"
+	@echo "make prod        the production ECO on the base's final database, to GDS (build/cic_eco)"
+	@echo "make views       hand-off views of both revisions (build/cic/views, build/cic_eco/views)"
 	@echo "make model       Murphi models of the isolation protocol (outside CI)"
 
 # function checks on the RTL
@@ -40,15 +41,17 @@ ci:
 
 include flow/flow.mk
 -include flow/backend.mk
+-include flow/prod.mk
 -include model/murphi/model.mk
 -include tests/xprop/xprop.mk
 -include tests/scan/scan.mk
 -include flow/views.mk
 
-# Whole sign-off: the flow to GDS, the signoff command, then our own scripts
-# (scan shift on the final netlist, four-state check, clock tree figures,
-# floorplan and threshold-voltage targets on the final database)
-signoff: $(BUILD_DIR)/8_final.gds
+# Whole sign-off: both revisions to GDS, the signoff command on each, then
+# our own scripts (scan shift on the final netlist, four-state check, clock
+# tree figures, floorplan and threshold-voltage targets on the final
+# database, the ECO's limits) and the views
+signoff: $(BUILD_DIR)/8_final.gds prod
 	scripts/signoff.sh
 
 .PHONY: scan-shift-final check-final

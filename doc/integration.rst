@@ -3,11 +3,11 @@ Integration notes
 
 The chip holds sixteen copies of ``cic``, one beside the traffic manager (TM)
 of each 800 Gb/s egress pipe. Each copy is one flat hardened block with its
-own clock tree, power grid and scan chains, delivered as a hard macro. The
-planned core is 184.032 x 115.02 um, with a 1.08 um margin on each side of the
-die. The outline is fixed from the measured cell area at the first full
-synthesis, and the figures in this document that have no measurement yet are
-marked "to be measured".
+own clock tree, power grid and scan chains, delivered as a hard macro in two
+revisions (see Revisions). The core is 207.36 x 129.60 um, with a 1.08 um
+margin on each side of the die (209.52 x 131.76 um), and the outline is
+frozen. Figures in this document that have no measurement yet are marked
+"to be measured".
 
 The behaviour at the ports is defined in the *Interface specification*, and
 the reasons for the sizes below are in the *Design plan*. This document
@@ -297,11 +297,11 @@ views are written with it at 0.
    * - Scan figure
      - Value
    * - flops in chains 0 to 14
-     - to be measured (about 590 each planned)
+     - 715 or 716 each (run G)
    * - flops in chain 15
-     - to be measured (about 300 planned)
+     - 199 (run G)
    * - shift time per load at 100 MHz
-     - to be measured
+     - 7.16 us (716 cycles)
 
 Power
 -----
@@ -348,67 +348,172 @@ see it.
      -
      - 1.9 mW (run G)
 
-Hand-off
---------
+Revisions
+---------
 
-Both revisions are delivered, each built by make from a clean checkout and
-signed off with its own configuration:
-
-- The base revision ships on engineering samples. It is signed off at a hold
-  uncertainty of 5 ps and a maximum transition of 120 ps.
-- The production revision is an ECO on the routed base database, signed off
-  at a hold uncertainty of 10 ps and a maximum transition of 90 ps. It changes
-  at most 3% of the instances, leaves the clock tree, the macros and the flops
-  where they are, and is logically equivalent to the base.
-
-The two share the outline, the pins and the clock tree, so the chip's
-floorplan does not change between them. Their timing views differ where the
-ECO added or resized cells, so the chip times each revision with its own
-views.
-
-``make views`` writes them from the final database into ``build/cic/views``,
-each kind in a short OpenROAD session of its own.
+Two revisions are delivered, each built by ``make signoff`` from a clean
+checkout and signed off with its own configuration. The base revision
+(``build/cic``, ``signoff/cic.toml``) ships on engineering samples. The
+production revision (``build/cic_eco``, ``signoff/cic_eco.toml``) is an ECO
+on the routed base database for the production stepping, which after
+first-lot correlation has more hold uncertainty and a lower transition
+limit. The settings that both sign-offs share (macros, modes, crossings,
+inserted scan, power, scan-port budgets) stand in one included file, so the
+two configurations name the same checks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 40 30 30
+
+   * - Item
+     - Base
+     - Production
+   * - hold uncertainty, every clock and mode
+     - 5 ps
+     - 10 ps
+   * - maximum transition
+     - 120 ps
+     - 90 ps
+   * - constraints
+     - ``constraints/cic_func.sdc``, ``cic_shift.sdc``
+     - ``constraints/cic_eco_func.sdc``, ``cic_eco_shift.sdc``, which read
+       the base's files and set the two values above
+   * - outline, pins and pin order, clock tree, macros, flops
+     - as placed and routed
+     - unchanged from the base
+   * - cells
+     - as built
+     - hold and slew repair only, changes on at most 3% of the base's
+       instances, hold buffers under 8% of the standard-cell area
+   * - logic
+     - the synthesized netlist
+     - equivalent to the base's synthesized netlist
+
+Sign-off holds the production revision to the base with its ``frozen``
+check (logic, clock tree, ports, pins, pin order, outline, the placement of
+every base cell, and the M8 and M9 supply straps). Our own checks add the
+limits that it does not judge, on the two final databases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Result line
+     - Rule
+     - Limit
+   * - ``changed_cells``
+     - instances added, resized (another master, flavour swaps included) or
+       removed, against every base instance but fill and taps, the 13
+       macros included (69,724 in run G's final database)
+     - at most 3%
+   * - ``fixed_cells``
+     - macros, flops and clock gates, and every cell that ``clk`` and
+       ``ring_clk`` reach before a flop or a macro, keep master, location and
+       orientation
+     - none changed
+   * - ``hold_buffers``
+     - instances named ``hold<N>`` (the resizer's names, counted as the flow's
+       hold-buffer report counts them), plus every buffer or delay cell
+       (``BUF*``, ``HB*``) that the base lacks, against the standard-cell
+       area of the production revision, macros, fill and taps aside
+     - under 8%
+
+The hold-buffer rule also counts the buffers of slew repair, so it can only
+read high. ``scripts/eco_changes.tcl`` prints the first two lines and
+``scripts/eco_hold.tcl`` the third (``make prod-limits``).
+``make prod-limits-selftest`` shows each line failing on a bad copy of the
+production database (4% of the cells swapped to LVT, a flop moved by one
+site, a clock buffer resized, delay cells added to 8.5% of the area). The
+floorplan check and the scan shift simulation also run on the production
+revision, since sign-off proves its equivalence in functional mode only.
+
+The two revisions share the outline, the pins and the clock tree, so the
+chip's floorplan does not change between them. Their timing views differ
+where the ECO added or resized cells, so the chip times each revision with
+its own views.
+
+Hand-off
+--------
+
+``make views`` writes the views of both revisions from their final
+databases, into ``build/cic/views`` and ``build/cic_eco/views``. Each kind is
+written in a short OpenROAD session of its own, and the file names are the
+same in both folders.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
 
    * - File
-     - Content
-   * - ``8_final.gds`` (``make gds``)
-     - the full layout of the block
+     - Content and use
+   * - ``cic.gds``
+     - the full layout of the block, a copy of ``8_final.gds``, merged into
+       the chip's GDS; the SRAM macros' cells are empty, since the kit has
+       abstracts only
    * - ``cic.lef``
-     - the abstract, written with ``-bloat_occupied_layers``: signal pins on
-       M4 (west and east) or M5 (north and south), VDD and VSS on the M9
-       straps, and every layer from M1 to M9 blocked over the whole outline
+     - the abstract for the chip's floorplan and router, written with
+       ``-bloat_occupied_layers``: signal pins on M4 (west and east) or M5
+       (north and south), VDD and VSS on the M9 straps, and every layer from
+       M1 to M9 blocked over the whole outline
    * - ``cic_SS.lib``, ``cic_TT.lib``, ``cic_FF.lib``
-     - timing models of the functional mode, one corner to a session, so
-       that no corner's figures leak into another
+     - timing models of the functional mode for the chip's timing, one
+       corner to a session, so that no corner's figures leak into another
+       (library ``cic_SS`` and so on, ``cic_eco_SS`` for production)
    * - ``cic.v``
-     - Verilog of the final layout, with the scan flops, without fill and taps
-   * - ``cic.spef``
+     - Verilog of the final layout, with the scan flops, without fill and
+       taps, for the chip's netlist, flat timing and gate-level simulation
+   * - ``cic_SS.spef``, ``cic_TT.spef``, ``cic_FF.spef``
      - parasitics extracted from the routed database with the flow's rules
-       and cut resistances; the kit has one extraction corner, so the file
-       serves SS, TT and FF
+       and cut resistances, for flat timing with ``cic.v``; the kit's
+       extraction rules have a single corner, so the three files hold the
+       same extraction
    * - ``cic_func.sdc``, ``cic_shift.sdc``
-     - the block's constraints in each mode, written by OpenSTA after reading
-       ours on the final layout, so that they need nothing else
+     - the block's constraints in each mode, written by OpenSTA after
+       reading the revision's own files on the final layout, so that they
+       need nothing else
    * - ``cic_pins.csv``
-     - each port bit with its direction, edge, layer and position, for the
-       neighbours; it is not written unless bit i of ``pass_in`` and of
-       ``pass_out`` have the same y
+     - the pin order for the neighbours: every signal port bit with its
+       direction, edge, layer and position, written from the database by
+       ``flow/views_pins.tcl`` (its first line says so); it is not written
+       unless bit i of ``pass_in`` and of ``pass_out`` have the same y
    * - ``cic_scan_chains.txt``
-     - the order of the flops in each chain (the chains invert through QN)
+     - the order of the flops in each chain (the chains invert through QN),
+       for the chip's test program; the ECO keeps the base's chains
 
 The timing models are written from our constraints with extracted parasitics
 and propagated clocks, but with no driving cell on any input, because
 ``write_timing_model`` would add the driver's delay to every arc. The chip
 applies its own drivers. Clock uncertainty is not in the arcs either, and the
 clock-to-output arcs include the block's insertion delay, so the chip times
-the models with propagated clocks. ``scan_en`` is held at 0 in the models,
-and shift timing is checked on the netlist with ``cic_shift.sdc``. In the
-constraint files the port budgets refer to the clock pin of a register near
-the mean clock arrival, which is named in ``cic.v``.
+the models with propagated clocks and its own uncertainty, which for the
+production revision is at least 10 ps of hold. ``scan_en`` is held at 0 in
+the models, and shift timing is checked on the netlist with
+``cic_shift.sdc``. In the constraint files the port budgets refer to the
+clock pin of a register near the mean clock arrival, which is named in
+``cic.v``.
 
 The macros have only a typical timing view, so any arc in the Liberty model
 that passes through a macro is an estimate.
+
+``make views-check`` reads every view back once for each revision:
+
+- OpenROAD reads the kit's LEFs, ``cic.lef`` and ``cic.v``, links the
+  netlist, and compares the abstract's signal pins with the netlist's
+  ports. It then reads each mode's SDC on the netlist, where no name may be
+  unknown, and the hold uncertainty and maximum transition must be the
+  revision's.
+- OpenSTA reads each corner's model with the kit's cells of that corner,
+  links it in a top of its own and reads ``cic_func.sdc`` without its
+  reference pins, which name a register that the model hides. The output
+  of least setup slack must arrive later at SS than at TT, and later at TT
+  than at FF, which a model written with several corners loaded would not
+  show.
+
+``make views-check-selftest`` shows the check refusing a copy of the
+production views whose fast model is the slow one and whose functional SDC
+has the base's hold uncertainty.
+
+The check does not time the models against the chip's budgets, compare
+them with flat timing, read the SPEF files (sign-off extracts its own), or
+stream ``cic.gds`` into a chip. The pin order is checked where it is
+written.

@@ -16,12 +16,12 @@ foreach macro $::env(MACROS) {
 }
 
 read_db $::env(VIEWS_DB)
-read_spef $views/cic.spef
+read_spef $views/cic_$corner.spef
 
 # Functional mode, with no driving cell on the clock ports, since
 # write_timing_model would add its delay to every arc
 set ::clock_tree_built 1
 set ::sdc_timing_model 1
-read_sdc $::env(SDC_FUNC)
+read_sdc $::env(VIEWS_SDC)
 
-write_timing_model -library_name cic_$corner -cell_name cic $views/cic_$corner.lib
+write_timing_model -library_name $::env(VIEWS_REVISION)_$corner -cell_name cic $views/cic_$corner.lib

@@ -1,33 +1,49 @@
 #!/usr/bin/env bash
-# Whole sign-off of the built level: the signoff command, then our own checks.
+# Whole sign-off of both revisions: the signoff command on each, our own checks, then the views.
 # An own check that fails is accepted only where signoff/pending lists its key.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/signoff/cic
 own=build/signoff/own
-cores=${SIGNOFF_CORES:-8}
+cores=${SIGNOFF_CORES:-7}
+declare -A pids
 mkdir -p "$own"
 
-echo "== signoff run signoff/cic.toml"
-signoff run signoff/cic.toml -j "$cores" --out "$out" ${SIGNOFF_ARGS:-} > "$own/signoff.log" 2>&1
-signoff_status=$?
-verdict=$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' "$own/signoff.log" | tail -1)
-echo "   ${verdict:-no verdict} (exit $signoff_status), log $own/signoff.log"
+# Sign-off of both revisions side by side, each into its own folder
+for name in cic cic_eco; do
+  echo "== signoff run signoff/$name.toml"
+  signoff run "signoff/$name.toml" -j "$cores" --out "build/signoff/$name" ${SIGNOFF_ARGS:-} > "$own/signoff_$name.log" 2>&1 &
+  pids[$name]=$!
+done
+signoff_failed=0
+for name in cic cic_eco; do
+  wait "${pids[$name]}"
+  status=$?
+  verdict=$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' "$own/signoff_$name.log" | tail -1)
+  echo "   $name: ${verdict:-no verdict} (exit $status), log $own/signoff_$name.log"
+  [ "$status" -eq 0 ] || signoff_failed=$((signoff_failed + 1))
+done
 
-# Own checks, each to its own log
+# Own checks, each to its own log: the base's, then the production ECO's
+# limits and the base's floorplan and scan shift checks on the ECO
+keys=(scan_shift four_state clock_tree floorplan_final eco_changes eco_hold eco_floorplan eco_scan_shift views)
 declare -A targets=(
   [scan_shift]=scan-shift-final
   [four_state]=xprop
   [clock_tree]=clock-check
   [floorplan_final]=check-final
+  [eco_changes]="prod-limits PROD_LIMITS=changes"
+  [eco_hold]="prod-limits PROD_LIMITS=hold"
+  [eco_floorplan]=prod-floorplan
+  [eco_scan_shift]=prod-scan-shift
+  [views]=views-check
 )
 failed=0
-for key in scan_shift four_state clock_tree floorplan_final; do
+for key in "${keys[@]}"; do
   start=$SECONDS
   pending=no
   grep -Eq "^$key[[:space:]]" signoff/pending 2>/dev/null && pending=yes
-  if make --no-print-directory "${targets[$key]}" > "$own/$key.log" 2>&1; then
+  if make --no-print-directory ${targets[$key]} > "$own/$key.log" 2>&1; then
     echo "== $key: pass in $((SECONDS - start)) s"
     # A pending row under which nothing fails must be removed
     if [ $pending = yes ]; then
@@ -43,5 +59,5 @@ for key in scan_shift four_state clock_tree floorplan_final; do
   fi
 done
 
-echo "signoff: ${verdict:-no verdict}; own checks: $failed failed outside signoff/pending"
-[ "$signoff_status" -eq 0 ] && [ "$failed" -eq 0 ]
+echo "signoff: $signoff_failed of 2 runs failed; own checks: $failed failed outside signoff/pending"
+[ "$signoff_failed" -eq 0 ] && [ "$failed" -eq 0 ]

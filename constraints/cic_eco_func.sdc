@@ -1,0 +1,6 @@
+# cic production revision, functional mode
+source [file join [file dirname [info script]] cic_func.sdc]
+
+# First-lot correlation raised hold uncertainty and cut maximum transition for the production stepping
+set_clock_uncertainty -hold 10 [all_clocks]
+set_max_transition 90 [current_design]

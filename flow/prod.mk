@@ -1,0 +1,104 @@
+# Production revision of cic: an ECO on the routed base database, included by the top Makefile after flow/backend.mk
+
+PROD_DIR ?= build/cic_eco
+PROD_LOGS := $(PROD_DIR)/logs
+PROD_SDC_FUNC := constraints/cic_eco_func.sdc
+PROD_SDC_SHIFT := constraints/cic_eco_shift.sdc
+PROD_CONSTRAINTS := $(PROD_SDC_FUNC) $(PROD_SDC_SHIFT) $(CONSTRAINTS) $(SDC_SHIFT)
+
+# Base database that the ECO starts from, and the database that the own checks judge
+PROD_BASE_DB ?= $(BUILD_DIR)/8_final.odb
+PROD_CHECK_DB ?= $(PROD_DIR)/8_final.odb
+
+.PHONY: prod prod-eco prod-gds prod-limits prod-limits-selftest prod-floorplan prod-scan-shift
+
+prod: $(PROD_DIR)/8_final.gds $(PROD_DIR)/1_synth.v $(PROD_DIR)/scan_chains.txt
+prod-eco: $(PROD_DIR)/8_final.odb
+prod-gds: $(PROD_DIR)/8_final.gds
+
+# Hold and slew repair at the production values, incremental routing and
+# fill. Should the router stop on a pin without an access point (FLW-0093
+# after DRT-1231), the stage runs again in a new session on the repaired
+# database that the attempt before wrote, up to four attempts, as the
+# base's rerouting stages do (flow/backend.mk).
+$(PROD_DIR)/8_final.odb: $(PROD_BASE_DB) flow/prod_eco.tcl $(BACKEND_SCRIPTS) flow/extraction.tcl $(PROD_CONSTRAINTS)
+	@mkdir -p $(PROD_LOGS) $(PROD_DIR)/reports
+	rm -f $@ $(PROD_DIR)/8_eco_repaired.odb $(PROD_LOGS)/8_prod_eco*.log
+	attempt=0; \
+	until log=$(PROD_LOGS)/8_prod_eco_$$attempt.log; \
+	    THREADS=$(BACKEND_THREADS) BUILD_DIR=$(PROD_DIR) BASE_DB=$(PROD_BASE_DB) \
+	    SDC_FUNC=$(PROD_SDC_FUNC) SDC_SHIFT=$(PROD_SDC_SHIFT) ROUTE_ATTEMPT=$$attempt ROUTE_LOG=$$log \
+	    /usr/bin/time -f '%e s' -o $$log.time $(OPENROAD) flow/prod_eco.tcl > $$log 2>&1; do \
+	  if ! grep -q 'FLW-0093' $$log || [ $$attempt -ge 3 ]; then tail -20 $$log; rm -f $@; exit 1; fi; \
+	  attempt=$$((attempt + 1)); \
+	done
+
+$(PROD_DIR)/8_final.def $(PROD_DIR)/8_final.v $(PROD_DIR)/8_final.spef $(PROD_DIR)/reports/eco_touched.txt: $(PROD_DIR)/8_final.odb
+
+# The ECO keeps the base's synthesis and scan chains. Sign-off proves the
+# ECO's netlist against the base's synthesized one.
+$(PROD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.v
+	@mkdir -p $(PROD_DIR)
+	cp $< $@
+
+$(PROD_DIR)/scan_chains.txt: $(BUILD_DIR)/scan_chains.txt
+	@mkdir -p $(PROD_DIR)
+	cp $< $@
+
+# Stream, as for the base (flow/backend.mk): the technology file sits
+# beside the ECO's DEF, so that KLayout finds the LEF files from there
+$(PROD_DIR)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(PROD_DIR)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(LEF_FILES) --reference-dir $(PROD_DIR)
+
+$(PROD_DIR)/8_final.gds: $(PROD_DIR)/8_final.odb $(PROD_DIR)/8_final.def $(PROD_DIR)/klayout.lyt
+	@mkdir -p $(PROD_LOGS)
+	GDS_ALLOW_EMPTY='fake.*' /usr/bin/time -f '%e s' -o $(PROD_LOGS)/8_gds.time \
+	  klayout -zz -rd design_name=cic -rd in_def=$(PROD_DIR)/8_final.def -rd in_files="$(GDS_FILES)" \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(PROD_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(PROD_LOGS)/8_gds.log 2>&1 || (tail -20 $(PROD_LOGS)/8_gds.log; rm -f $@; false)
+
+# Limits of the production ECO against the base: scripts/eco_changes.tcl
+# (changed cells, fixed cells) and scripts/eco_hold.tcl (hold buffers)
+PROD_LIMITS ?= changes hold
+PROD_LIMITS_RUN = BASE_DB=$(PROD_BASE_DB) ECO_DB=$(1) $(OPENROAD) scripts/eco_$(2).tcl
+prod-limits: $(PROD_CHECK_DB) $(PROD_BASE_DB)
+	@mkdir -p $(PROD_LOGS)
+	@status=0; \
+	for script in $(PROD_LIMITS); do \
+	  $(call PROD_LIMITS_RUN,$(PROD_CHECK_DB),$$script) > $(PROD_LOGS)/eco_$$script.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL) |ERROR' $(PROD_LOGS)/eco_$$script.log || { echo "FAIL eco_$$script: no result, see $(PROD_LOGS)/eco_$$script.log"; status=1; }; \
+	done; exit $$status
+
+# The checks must pass the ECO's database and refuse each bad case in
+# tests/cases, which is made from it
+PROD_CASES := eco_resized_many:changes:changed_cells eco_moved_flop:changes:fixed_cells \
+  eco_resized_clock_buffer:changes:fixed_cells eco_hold_heavy:hold:hold_buffers
+prod-limits-selftest: $(PROD_CHECK_DB) $(PROD_BASE_DB)
+	@mkdir -p $(PROD_DIR)/selftest
+	@passed=0; failed=0; \
+	for script in changes hold; do \
+	  if $(call PROD_LIMITS_RUN,$(PROD_CHECK_DB),$$script) > $(PROD_DIR)/selftest/good_$$script.log 2>&1; then \
+	    echo "PASS ECO database accepted by eco_$$script"; passed=$$((passed + 1)); \
+	  else echo "FAIL ECO database refused by eco_$$script"; failed=$$((failed + 1)); fi; \
+	done; \
+	for case in $(PROD_CASES); do \
+	  name=$${case%%:*}; rest=$${case#*:}; script=$${rest%%:*}; limit=$${rest#*:}; \
+	  GOOD_DB=$(PROD_CHECK_DB) BAD_DB=$(PROD_DIR)/selftest/$$name.odb \
+	    $(OPENROAD) tests/cases/$$name.tcl > $(PROD_DIR)/selftest/$$name.build.log 2>&1; \
+	  if ! $(call PROD_LIMITS_RUN,$(PROD_DIR)/selftest/$$name.odb,$$script) > $(PROD_DIR)/selftest/$$name.log 2>&1 \
+	      && grep -q "^FAIL $$limit:" $(PROD_DIR)/selftest/$$name.log; then \
+	    echo "PASS $$name refused by $$limit"; passed=$$((passed + 1)); \
+	  else echo "FAIL $$name not refused by $$limit"; failed=$$((failed + 1)); fi; \
+	  rm -f $(PROD_DIR)/selftest/$$name.odb; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# The base's floorplan and scan shift checks, run on the ECO
+prod-floorplan: $(PROD_CHECK_DB) $(PROD_DIR)/scan_chains.txt
+	CHECK_DB=$(PROD_CHECK_DB) CHECK_CHAINS=$(PROD_DIR)/scan_chains.txt $(OPENROAD) scripts/check_floorplan.tcl
+
+prod-scan-shift: $(PROD_DIR)/8_final.v $(PROD_DIR)/scan_chains.txt
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PROD_DIR)/8_final.v \
+	  SCAN_CHAINS=$(PROD_DIR)/scan_chains.txt SCAN_OUT=build/signoff/own/eco_scan
