@@ -312,7 +312,7 @@ block's supply pins. The grid is designed to be fed from bumps on a 40 um
 pitch directly over the block, VDD and VSS alternating, and the block's drop
 is signed off with each bump modelled as a 16 um pad of source points on
 those straps. The chip places the block so that bump columns fall at
-x = 25.3 + 40i um and bump rows at y = 1.6 + 40j um in the block's
+x = 25.1 + 40i um and bump rows at y = 1.6 + 40j um in the block's
 coordinates, with VDD where i + j is even. That alignment puts bumps of both
 nets near every SRAM macro; the bumps beyond the block's edges are not
 counted. A chip that cannot keep it, or that feeds the M9 straps from its
