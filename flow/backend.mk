@@ -7,17 +7,24 @@ PYTHON_EXE ?= python3
 export CTS_CLUSTER_SIZE := 20
 export CTS_CLUSTER_DIAMETER := 40
 export CLOCK_GATE_CELL := ICGx3_ASAP7_75t_L
+export MACRO_CLOCK_GATE_CELL := ICGx5_ASAP7_75t_L
 export MACRO_CLOCK_VT := L
 export MACRO_LEAD_PS := 120
 
 # Repair
 export ECO_SETUP_MARGIN_PS := 5
-export ECO_HOLD_MARGIN_PS := 2
+export ECO_HOLD_MARGIN_PS := 5
 export ECO_OUTPUT_MARGIN_PS := 20
+# The global-route estimate read the slew at pins over the limit 16% under
+# extraction (median, 26% at most), so repair aims 25% under the limit.
 export SLEW_MARGIN := 25
 export CAP_MARGIN := 10
 export SETUP_PASSES := 10
 export HOLD_MARGIN_PS := 8
+# The production ECO's slew repair keeps the extracted parasitics of the
+# nets that it leaves, so it needs less margin than the stages before.
+export ECO_SLEW_MARGIN := 10
+export PROD_HOLD_MARGIN_PS := 2
 
 # Routing
 export MIN_CLOCK_ROUTING_LAYER := M4
@@ -74,7 +81,8 @@ define ROUTE_WITH_RETRY
 	done
 endef
 
-# Slew, setup and hold repair on extracted parasitics, and rerouting
+# Slew, setup and hold repair on extracted parasitics, and routing of the
+# nets that it changed
 $(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_1_route.odb flow/route_repair.tcl flow/extraction.tcl $(BACKEND_SCRIPTS)
 	$(call ROUTE_WITH_RETRY,7_2_route_repair,route_repair,7_2_repaired.odb)
 

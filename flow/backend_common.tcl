@@ -115,10 +115,12 @@ proc report_hold_buffers {stage} {
 
 # Detailed routing of a database with routed and unrouted nets
 # Should the router stop on a pin without an access point (DRT-1231), the
-# wires of the nets on the pins that it names are cleared, the database is
-# written to retry_db, and the stage stops with FLW-0093, so that the next
-# attempt routes it in a new session.
-proc detailed_route_or_clear {drc_report maze_log log retry_db} {
+# wires of the signal nets on the instances within halo um of each pin that
+# it names are cleared, the database is written to retry_db, and the stage
+# stops with FLW-0093, so that the next attempt routes it in a new session.
+# The pins named so far were SE and SI pins of unchanged flops on nets that
+# had kept their wires.
+proc detailed_route_or_clear {drc_report maze_log log retry_db {halo 2.0}} {
   set block [ord::get_db_block]
   if {![catch {
     detailed_route \
@@ -131,6 +133,9 @@ proc detailed_route_or_clear {drc_report maze_log log retry_db} {
   }
 
   # The error's text stands only in the log
+  if {$log eq "" || ![file readable $log]} {
+    utl::error FLW 91 "detailed routing failed, and no log to read: $message"
+  }
   set text ""
   set channel [open $log]
   foreach line [split [read $channel] "\n"] {
@@ -145,7 +150,9 @@ proc detailed_route_or_clear {drc_report maze_log log retry_db} {
 
   # The message names the pin as instance/terminal, with the instance's
   # escapes as the database holds them
-  set cleared 0
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($halo * $dbu)}]
+  set nets {}
   foreach word [regexp -all -inline {\S+} $text] {
     set slash [string last / $word]
     if {$slash < 0} {
@@ -159,7 +166,28 @@ proc detailed_route_or_clear {drc_report maze_log log retry_db} {
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
       continue
     }
-    set net [$iterm getNet]
+    lappend nets [$iterm getNet]
+    set box [$inst getBBox]
+    set x_min [expr {[$box xMin] - $reach}]
+    set y_min [expr {[$box yMin] - $reach}]
+    set x_max [expr {[$box xMax] + $reach}]
+    set y_max [expr {[$box yMax] + $reach}]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < $x_min || [$other_box xMin] > $x_max
+          || [$other_box yMax] < $y_min || [$other_box yMin] > $y_max} {
+        continue
+      }
+      foreach other_iterm [$other getITerms] {
+        set net [$other_iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  set cleared 0
+  foreach net [lsort -unique $nets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr cleared
@@ -192,4 +220,144 @@ proc check_routed_design {drc_report antenna_report} {
   if {$markers} {
     utl::warn FLW 84 "$markers routing violations left, see $drc_report"
   }
+}
+
+# Masters of every instance, by name
+proc instance_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# Pins and places of every signal net, to find the nets that an edit touches
+proc net_pin_places {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $terms]
+  }
+  return $pins
+}
+
+# Legalization of new and resized cells only
+# Every other placed cell is locked for the detailed placer, so that its
+# wires stay as routed, and is placed again afterwards.
+proc legalize_changed_cells {masters} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Wires of every net whose pins changed or moved go, so that the router
+# connects those nets again. Returns the names of the nets.
+proc clear_changed_wires {pins_before} {
+  set pins_after [net_pin_places]
+  set changed {}
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![dict exists $pins_after $name]} {
+      continue
+    }
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+# Pins over each of the slew limits given at a scene, and the worst slew
+# The report lists only pins over the design's limit, so that limit is
+# lowered to the smallest one given while it runs.
+proc slew_violation_counts {scene limits} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -scenes $scene -digits 1
+  set text [sta::redirect_string_end]
+  if {![regexp -line {^\S+\s+([0-9.]+)\s+[-0-9.]+\s+[-0-9.]+\s+\((VIOLATED|MET)\)} $text -> design_limit]} {
+    utl::error FLW 124 "no slew limit read at $scene"
+  }
+  set_max_transition [tcl::mathfunc::min {*}$limits] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -scenes $scene -digits 1
+  set text [sta::redirect_string_end]
+  set_max_transition $design_limit [current_design]
+  set counts {}
+  foreach limit $limits {
+    dict set counts $limit 0
+  }
+  set worst 0
+  foreach line [split $text \n] {
+    if {![regexp {^\S+\s+[0-9.]+\s+([0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> slew]} {
+      continue
+    }
+    set worst [expr {max($worst, $slew)}]
+    foreach limit $limits {
+      if {$slew > $limit} {
+        dict incr counts $limit
+      }
+    }
+  }
+  return [list $counts $worst]
+}
+
+# Routing layers and the global router's adjustments of the stages that route
+proc set_flow_routing {} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# Fill, supplies and the final database, DEF and netlist in a build folder
+# Plain fillers only: decap cells put in after routing can break spacing
+# to the wires above them. The filler placer matches each gap's implant to
+# its neighbours' (DPL-0050 with the first flavour alone), so every
+# flavour's fillers are offered. The views are written ahead of extraction,
+# which drops the router's patches.
+proc write_final_views {folder} {
+  set fillers {}
+  foreach vt $::env(VT_LIST) {
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  filler_placement $fillers
+  check_placement -verbose
+
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+
+  write_db $folder/8_final.odb
+  write_def $folder/8_final.def
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $folder/8_final.v
 }

@@ -6,17 +6,14 @@ set ::clock_tree_built 1
 read_flow_constraints
 set_flow_parasitics
 set_flow_dont_use
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_flow_routing
 
 # Slew and capacitance, then legalization and rerouting of what moved.
 # The incremental rounds may leave overflow, which the full route below
 # must clear: after 3,800 repair and hold buffers the second round
 # stopped with GRT-0116.
 estimate_parasitics -global_routing
+read_flow_constraints
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
@@ -33,6 +30,17 @@ check_placement -verbose
 
 # Full route of the repaired netlist, which must end without overflow
 global_route -resistance_aware -congestion_report_file $reports/6_grt_congestion.rpt -verbose
+
+# Slew once more, on the routes that detailed routing will follow
+# The first round buffered on routes that the full route then replaced, and
+# left pins over the limit on them. Only this round's cells are legalized,
+# and only their nets are routed again.
+estimate_parasitics -global_routing
+set masters [instance_masters]
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+legalize_changed_cells $masters
+global_route -end_incremental -resistance_aware -congestion_report_file $reports/6_grt_congestion.rpt
 
 # Antennas
 # The kit's technology LEF has no antenna rules, so this finds nothing

@@ -54,11 +54,13 @@ utl::info FLW 60 "[llength $macro_pins] macro clock gates set aside"
 
 # Clock gates
 # The gates come from synthesis at x1, which gives over 90 ps at the root
-# of each gated subtree at SS.
+# of each gated subtree at SS. A macro's gate drives the macro's clock pin
+# (25 fF) alone, which an x3 gate took to 112 ps at SS (run H).
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {[regexp {^ICGx1_ASAP7_75t_} $name]} {
-    $inst swapMaster [[ord::get_db] findMaster $::env(CLOCK_GATE_CELL)]
+    set cell [expr {[dict exists $gate_macro [$inst getName]] ? $::env(MACRO_CLOCK_GATE_CELL) : $::env(CLOCK_GATE_CELL)}]
+    $inst swapMaster [[ord::get_db] findMaster $cell]
   }
 }
 

@@ -140,7 +140,10 @@ utl::info FLW 100 "[swap_along_paths max slow $::env(ECO_SETUP_MARGIN_PS)] setup
 # did (run F), so output paths are held to a margin of their own.
 set margin $::env(ECO_OUTPUT_MARGIN_PS)
 utl::info FLW 111 "[swap_along_paths max slow $margin $margin [all_outputs]] setup swaps on output paths"
-utl::info FLW 110 "[swap_along_paths min fast $::env(ECO_HOLD_MARGIN_PS)] hold swaps"
+# Hold paths under the margin are taken too, not only failing ones, so that
+# the production revision's 10 ps of uncertainty finds fewer of them.
+set margin $::env(ECO_HOLD_MARGIN_PS)
+utl::info FLW 110 "[swap_along_paths min fast $margin $margin] hold swaps"
 
 # Only flavours changed: any other change would need legalization
 set swapped {}

@@ -5,37 +5,7 @@ source [file join [file dirname [info script]] extraction.tcl]
 read_db $build/7_3_eco.odb
 set block [ord::get_db_block]
 
-# Fill
-# Plain fillers only: decap cells put in after routing can break spacing
-# to the wires above them. The filler placer matches each gap's implant to
-# its neighbours' (DPL-0050 with the first flavour alone), so every
-# flavour's fillers are offered.
-set fillers {}
-foreach vt $::env(VT_LIST) {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
-check_placement -verbose
-
-# Supplies of the cells added since the grid was built
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-
-# Views
-# The database and DEF are written ahead of extraction, which drops the
-# router's patches.
-write_db $build/8_final.odb
-write_def $build/8_final.def
-set physical {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
-      lappend physical [$master getName]
-    }
-  }
-}
-write_verilog -remove_cells $physical $build/8_final.v
+write_final_views $build
 
 # Extracted timing
 extract_flow_parasitics $build/8_final.spef

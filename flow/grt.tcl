@@ -15,17 +15,16 @@ set_flow_parasitics
 # M2 gives half its tracks to pin access. Only M2, M4 and M6 run east to
 # west and they carry the overflow, so a denser placement may need less
 # taken off them.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_flow_routing
 
 # Any overflow stops here, ahead of detailed routing. Without resistance
 # awareness the router leaves long nets on M2 and M3, which read 300 ps
 # worse at SS.
 global_route -resistance_aware -congestion_report_file $reports/6_grt_congestion.rpt -verbose
 
+# The port budgets count from the clock's arrival when the constraints are
+# read, so they are read again on the routes' parasitics.
 estimate_parasitics -global_routing
+read_flow_constraints
 report_stage_timing 6_grt_before_repair
 write_db $build/6_1_grt.odb

@@ -19,7 +19,7 @@ check_routed_design $reports/7_1_route_drc.rpt $reports/7_1_route_antennas.txt
 write_db $build/7_1_route.odb
 
 # Parasitics for the repair, extracted after the database is written
+extract_flow_parasitics $build/7_1_route.spef
 set ::clock_tree_built 1
 read_flow_constraints
-extract_flow_parasitics $build/7_1_route.spef
 report_stage_timing 7_1_route

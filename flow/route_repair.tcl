@@ -1,4 +1,4 @@
-# Repair of the routed cic on extracted parasitics, and rerouting of what changed
+# Repair of the routed cic on extracted parasitics, and routing of what changed
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] backend_common.tcl]
 source [file join [file dirname [info script]] extraction.tcl]
@@ -9,15 +9,9 @@ set attempt $::env(ROUTE_ATTEMPT)
 set log $::env(ROUTE_LOG)
 read_db [expr {$attempt ? "$build/7_2_repaired.odb" : "$build/7_1_route.odb"}]
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_flow_constraints
 set_flow_parasitics
 set_flow_dont_use
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+set_flow_routing
 
 if {!$attempt} {
 
@@ -26,81 +20,40 @@ if {!$attempt} {
   foreach corner {slow fast} {
     read_spef -corner $corner $build/7_1_route.spef
   }
+  set ::clock_tree_built 1
+  read_flow_constraints
   report_stage_timing 7_1_route
-
-  # Pins and places of every signal net, to find the nets that the repair touches
-  proc net_pins {} {
-    set pins {}
-    foreach net [[ord::get_db_block] getNets] {
-      if {[$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      set terms {}
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        lappend terms [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
-      }
-      dict set pins [$net getName] [lsort $terms]
-    }
-    return $pins
-  }
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-  set pins_before [net_pins]
+  set masters [instance_masters]
+  set pins_before [net_pin_places]
 
   # Repair
   # Nets that the resizer changes take placement estimates until they are
-  # routed again, so the margins are those of the stages before.
+  # routed again, so the margins are those of the stages before. Without a
+  # source named, they took wire-load models (EST-0027), which ASAP7 does
+  # not have, and the resizer saw them without wires. The global routes kept
+  # in a routed database are incomplete, so they cannot serve (RSZ-0074).
+  est::set_parasitics_src placement
   global_route -start_incremental
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
   repair_timing -setup -setup_margin 0 -max_passes $::env(SETUP_PASSES)
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+  report_stage_timing 7_2_repaired
 
-  # Legalization moves only new and resized cells: the others are locked
-  # for it, so that their wires stay as routed.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  # Wires of every net whose pins changed or moved go, and the router
-  # connects those nets again
-  set pins_after [net_pins]
-  set rerouted 0
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $pins_after $name]} {
-      continue
-    }
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]} {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      incr rerouted
-    }
-  }
-  utl::info FLW 90 "$rerouted nets to route again"
-  global_route -end_incremental -congestion_report_file $reports/7_repair_congestion.rpt
+  # Only new and resized cells move, and only the nets whose pins changed or
+  # moved lose their wires
+  legalize_changed_cells $masters
+  set changed [clear_changed_wires $pins_before]
+  utl::info FLW 90 "[llength $changed] nets to route again"
+  global_route -end_incremental -resistance_aware -congestion_report_file $reports/7_repair_congestion.rpt
   write_db $build/7_2_repaired.odb
 }
 
 # Every signal wire goes, and the router routes the whole design again from
-# the global routes kept in the database. Rerouting only the nets that the
-# repair touched stopped in each of three attempts on pins without an access
-# point (DRT-1231): scan SE and SI pins of unchanged flops whose wires were
-# kept, and a new pin after the named nets had been cleared.
+# the global routes kept in the database. Routing only the changed nets
+# stopped on pins of unchanged flops without an access point (DRT-1231) in
+# every attempt, and its second attempt on run H's database still had 5,120
+# markers after the router's first round, where the full route is clean
+# after 23 minutes (runs/route_repair.rst).
 set cleared 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -116,6 +69,8 @@ write_db $build/7_route.odb
 
 # Reports on a fresh extraction
 extract_flow_parasitics $build/7_route.spef
+set ::clock_tree_built 1
+read_flow_constraints
 report_stage_timing 7_route
 report_hold_buffers 7_route
 report_hold_histogram $reports/7_route_hold.txt

@@ -28,10 +28,16 @@ proc set_flow_dont_use {} {
 }
 
 # Layer parasitics: the kit's estimates, with M8 and M9 from the extraction rules
+# The resizer plans its buffers, and estimates nets that have no route, with
+# the signal wire values. In place of the kit's average (32 ohm and 0.173 fF
+# a micron) they take what extraction gave the nets over the slew limit
+# (32 ohm and 0.20 fF a routed micron), with 10% more resistance for routes
+# longer than the Steiner tree, so that repair_design buffers those nets.
 proc set_flow_parasitics {} {
   source $::platform/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
+  set_wire_rc -signal -resistance 3.5e-2 -capacitance 2.0e-1
   set_wire_rc -clock -layer M5
 }
 

@@ -1,0 +1,183 @@
+# Production ECO of cic on the routed base: hold and slew repair under the production constraints
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] backend_common.tcl]
+source [file join [file dirname [info script]] extraction.tcl]
+set base_db [expr {[info exists ::env(BASE_DB)] ? $::env(BASE_DB) : "build/cic/8_final.odb"}]
+set base_spef [expr {[info exists ::env(BASE_SPEF)] ? $::env(BASE_SPEF) : "[file rootname $base_db].spef"}]
+# A later attempt (ROUTE_ATTEMPT above 0) routes the repaired database that
+# the attempt before wrote, after the router had stopped on a pin without an
+# access point (DRT-1231).
+set attempt [expr {[info exists ::env(ROUTE_ATTEMPT)] ? $::env(ROUTE_ATTEMPT) : 0}]
+set log [expr {[info exists ::env(ROUTE_LOG)] ? $::env(ROUTE_LOG) : ""}]
+set repaired_db $build/8_eco_repaired.odb
+
+read_db [expr {$attempt ? $repaired_db : $base_db}]
+set block [ord::get_db_block]
+set_flow_parasitics
+set_flow_dont_use
+set_flow_routing
+
+# Timing and slew at both corners, with the output budgets apart
+proc report_eco_timing {stage} {
+  set lines {}
+  foreach scene {slow fast} {
+    foreach {check side} {setup max hold min} {
+      set worst [sta::time_sta_ui [sta::worst_slack_scene $scene $side]]
+      set total [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+      lappend lines [format "%-5s %-5s WNS %8.1f ps  TNS %10.1f ps" $check $scene $worst $total]
+    }
+    set paths [find_timing_paths -path_delay max -corner $scene -to [all_outputs] -group_path_count 1]
+    if {[llength $paths]} {
+      lappend lines [format "%-11s outputs WNS %8.1f ps" "setup $scene" [get_property [lindex $paths 0] slack]]
+    }
+    lassign [slew_violation_counts $scene {90 120}] counts worst
+    lappend lines [format "slew  %-5s %d pins over 90 ps, %d over 120 ps, worst %.1f ps" \
+      $scene [dict get $counts 90] [dict get $counts 120] $worst]
+  }
+  set file [open $::reports/${stage}_timing.txt w]
+  puts $file [join $lines \n]
+  close $file
+  foreach line $lines {
+    utl::info FLW 120 "$stage $line"
+  }
+}
+
+if {!$attempt} {
+  remove_fillers
+
+  # Parasitics that the final stage extracted from the base
+  # With extraction in this session ahead of routing, the router found
+  # zero-length segments and broken connectivity on kept nets and crashed.
+  foreach corner {slow fast} {
+    read_spef -corner $corner $base_spef
+  }
+  set ::clock_tree_built 1
+  read_flow_constraints
+  report_eco_timing eco_before
+  report_hold_buffers eco_before
+  set masters [instance_masters]
+  set pins_before [net_pin_places]
+
+  # The clock tree, the macros and the flops keep their masters and places
+  # Flop masters are barred from the resizer, and any other kept cell that
+  # it resizes takes its base master back. Being unchanged, they all stay
+  # locked through legalization. Only the clock nets are untouchable: an
+  # untouchable cell would also refuse a buffer ahead of its data pins.
+  set_dont_use [get_lib_cells {*/DFF* */DHL* */DLL*}]
+  set kept {}
+  foreach cell [all_registers -cells] {
+    lappend kept [sta::sta_to_db_inst $cell]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend kept $inst
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend kept $inst
+        break
+      }
+    }
+  }
+  set kept [lsort -unique $kept]
+  set kept_places {}
+  foreach inst $kept {
+    dict set kept_places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+  }
+  set clock_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      $net setDoNotTouch 1
+      lappend clock_nets $net
+    }
+  }
+  utl::info FLW 121 "[llength $kept] clock-tree cells, macros and flops kept, [llength $clock_nets] clock nets untouchable"
+
+  # Slew, then setup should the buffers cost any, then hold
+  # Nets that the resizer changes take placement estimates, the others keep
+  # their extracted parasitics. Buffers are neither removed nor cloned, so
+  # every base cell stays.
+  est::set_parasitics_src placement
+  global_route -start_incremental
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  repair_timing -setup -setup_margin 0 -max_passes $::env(SETUP_PASSES) \
+    -skip_buffer_removal -skip_gate_cloning
+  repair_timing -hold -hold_margin $::env(PROD_HOLD_MARGIN_PS) -skip_buffer_removal -skip_gate_cloning
+  set restored 0
+  foreach inst $kept {
+    set base [dict get $masters [$inst getName]]
+    if {[[$inst getMaster] getName] ne $base} {
+      $inst swapMaster [[ord::get_db] findMaster $base]
+      incr restored
+    }
+  }
+  if {$restored} {
+    utl::warn FLW 126 "$restored clock-tree cells or flops resized by the repair took their base masters back"
+  }
+  report_eco_timing eco_repaired
+
+  # Touched instances against the base
+  set touched {}
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $masters $name]} {
+      lappend touched [list $name - $master added]
+    } elseif {[dict get $masters $name] ne $master} {
+      lappend touched [list $name [dict get $masters $name] $master]
+      incr resized
+    }
+  }
+  set removed 0
+  foreach name [dict keys $masters] {
+    if {[$block findInst $name] eq "NULL"} {
+      incr removed
+    }
+  }
+  set share [expr {100.0 * [llength $touched] / [dict size $masters]}]
+  set file [open $reports/eco_touched.txt w]
+  puts $file [format "%d instances touched of %d in the base (%.2f%%): %d added, %d resized, %d removed" \
+    [llength $touched] [dict size $masters] $share [expr {[llength $touched] - $resized}] $resized $removed]
+  foreach row [lsort -index 0 -dictionary $touched] {
+    lassign $row name old new added
+    puts $file [format "%s %s %s" $name [expr {$added eq "added" ? "-" : $old}] \
+      [expr {$added eq "added" ? "added" : $new}]]
+  }
+  close $file
+  utl::info FLW 122 [format "%d instances touched (%.2f%% of the base), %d resized, %d removed" \
+    [llength $touched] $share $resized $removed]
+
+  # Only new and resized cells move, and only the nets whose pins changed or
+  # moved lose their wires
+  legalize_changed_cells $masters
+  foreach inst $kept {
+    if {[list [$inst getLocation] [$inst getOrient]] ne [dict get $kept_places [$inst getName]]} {
+      utl::error FLW 125 "[$inst getName] was moved"
+    }
+  }
+  foreach net $clock_nets {
+    $net setDoNotTouch 0
+  }
+  set changed [clear_changed_wires $pins_before]
+  utl::info FLW 123 "[llength $changed] nets to route again"
+  global_route -end_incremental -resistance_aware -congestion_report_file $reports/eco_congestion.rpt
+  write_db $repaired_db
+}
+
+detailed_route_or_clear $reports/eco_route_drc.rpt $build/logs/eco_route_maze.log $log $repaired_db
+check_routed_design $reports/eco_route_drc.rpt $reports/eco_route_antennas.txt
+
+# Fill, supplies and views, as in the final stage
+write_final_views $build
+
+# Extracted timing
+extract_flow_parasitics $build/8_final.spef
+set ::clock_tree_built 1
+read_flow_constraints
+report_eco_timing eco_after
+report_hold_buffers eco_after
+report_hold_histogram $reports/eco_after_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_after_electrical.txt

@@ -1,0 +1,150 @@
+Closure of the base revision: supply drop, macro clocks and headroom
+====================================================================
+
+Run G (commit ``1d4a41a``) ended in SIGNOFF OPEN with the static drop at the
+SRAM macros and maximum transition open. This record covers the drop, the
+macro clock gates, the headroom for the production revision, and run H, the
+first full build with them. The timing of the flow against sign-off is in
+``runs/flow_timing.rst``, and the repair after routing in
+``runs/route_repair.rst``.
+
+The drop, taken apart
+---------------------
+
+``scripts/ir_path.py`` reads sign-off's ``ir/NET.current.csv`` and
+``NET.voltage.csv``, walks from a macro's pin node up the layers to a feed
+point along the segments that carry the most current, and sums current times
+resistance on each part. Wires take the kit's sheet resistance and the grid's
+widths, and each via level one cut, as the macros' stacks have. On run G's
+worst pin the parts add up to the reported drop (rest 0.0 mV)::
+
+    u_gradient.u_store.u_macro VDD: drop 47.8 mV (6.83% of 0.7 V)
+    part                mV   share
+    M4 wire            4.0    8.3%
+    M9 wire           32.8   68.5%
+    V4-V4 stack        2.7    5.6%
+    V5-V5 stack        2.7    5.6%
+    V6-V6 stack        1.9    3.9%
+    V7-V7 stack        1.9    3.9%
+    V8-V8 stack        2.0    4.1%
+    rest              -0.0   -0.0%
+    path: M4 M5 M6 M7 M8 M9
+
+Two thirds of it lay on the two M9 straps over the gradient store, which
+carried its whole current (about 11 mA) from a VDD bump whose pad ended
+12 um south of the macro and 40 um from its far end. The stacks, one cut a
+level, took a quarter. Its bump column alternates VDD and VSS every 40 um,
+and flush with the north edge the store stood on a VSS bump.
+
+Changes
+-------
+
+- The gradient store stands halfway between two bump rows of its column
+  (centred at y = 101.6 um), so that each net's bump pad reaches 2 um into
+  its footprint. ``scripts/check_floorplan.tcl`` checks the place.
+- Bump columns moved from x = 25.3 to 25.1 + 40i um: at 25.3 the VSS bump by
+  the fifth row's east bank left out the M9 strap over that bank by 0.1 um.
+- Every macro port's clock is gated by its enable (commit ``011035c``; the
+  review is in ``doc/design_review.rst``, Gated macro clocks). The macro
+  branch of the clock tree lost its leaf buffers, so that the gates' delay
+  keeps the lead in its window.
+
+Tried and dropped: stacks of four cuts (``add_pdn_connect -max_columns 4``)
+between the M4 pin bars and M9. pdngen built them where an M9 strap lies
+wholly over a bar, but ripped up 653 stacks where a strap overhangs a
+macro's edge (``Ripup - macros - ... M4 -> M9`` in
+``pdn_failed_macro_vias.rpt``), which left the gradient store's VDD bars
+with one stack each. Two columns gave the same 653 ripups. The M5 to M6 cut
+stayed single in every stack. The change was not carried into a build.
+
+Run H
+-----
+
+Run H is a full build of commit ``f9fec19`` (floorplan, grid and clock
+tree as above, with run G's repair after routing), made by ``make signoff``
+in a copy of the repository, not a fresh clone. Sign-off gave SIGNOFF FAIL:
+25 checks passed, ir and electrical were open, and ``record`` failed only
+because the power differed from the recorded figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run G
+     - run H
+   * - power of the sustained workload (TT)
+     - 143.4 mW
+     - 115.2 mW
+   * - of it, SRAM macros
+     - 96.6 mW
+     - 68.4 mW
+   * - drop, VDD (worst pin)
+     - 6.83% (gradient store)
+     - 3.00% (gradient store)
+   * - drop, VSS (worst pin)
+     - 3.73% (sketch bank)
+     - 3.36% (gradient store)
+   * - next worst macro
+     - 3.7% (sketch bank, VSS)
+     - 2.40% (sketch bank, VSS)
+   * - worst standard cell, VDD / VSS
+     - 1.68% / 1.44%
+     - 1.33% / 1.09%
+   * - setup at SS / hold at FF
+     - +7.8 / +2.1 ps
+     - +9.8 / +0.8 ps
+   * - pins over 120 ps, SS / TT / FF
+     - 63 / 31 / 22
+     - 75 / 32 / 24
+   * - hold buffers
+     - 5,693 (4.16%)
+     - 5,843 (4.26%)
+   * - placed cells, utilization
+     - 69,711, 54.2%
+     - 69,803, 54.3%
+
+On run H the gradient store's VSS drop is 23.5 mV: 2.1 mV on its M4 bars,
+8.4 mV on M9 and 12.9 mV (55%) in the single-cut stacks.
+
+Headroom for the production revision
+------------------------------------
+
+``scripts/headroom.tcl`` reads a routed database in one corner and mode at a
+time, as sign-off does, and counts the endpoints with hold slack under 5 ps
+(which the production's 10 ps of hold uncertainty turns into misses), the
+pins over 90 ps, and the hold buffers that ``repair_timing -hold
+-hold_margin 5`` adds in that session. On run G's final database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, mode
+     - endpoints with hold under 5 ps
+     - hold buffers to mend them
+     - pins over 120 ps
+     - pins over 90 ps
+   * - FF, func
+     - 15
+     - 12
+     - 22
+     - 55
+   * - FF, shift
+     - 0
+     - 0
+     - 22
+     - 55
+   * - TT, func
+     - 0
+     -
+     - 31
+     - 72
+   * - SS, func
+     - 0
+     -
+     - 63
+     - 437
+
+Against the production budget (at most 3% of the base's 69,711 instances,
+2,091 cells, and hold buffers under 8% of the cell area, the base being at
+4.16%) the hold side is small. The slew side at SS is the larger part, and
+the repair at global route now takes most of it (``runs/route_repair.rst``).
