@@ -44,6 +44,7 @@ include flow/flow.mk
 -include flow/prod.mk
 -include model/murphi/model.mk
 -include tests/xprop/xprop.mk
+-include tests/gating/gating.mk
 -include tests/scan/scan.mk
 -include flow/views.mk
 

@@ -26,10 +26,11 @@ done
 
 # Own checks, each to its own log: the base's, then the production ECO's
 # limits and the base's floorplan and scan shift checks on the ECO
-keys=(scan_shift four_state clock_tree floorplan_final eco_changes eco_hold eco_floorplan eco_scan_shift views)
+keys=(scan_shift four_state gating clock_tree floorplan_final eco_changes eco_hold eco_floorplan eco_scan_shift views)
 declare -A targets=(
   [scan_shift]=scan-shift-final
   [four_state]=xprop
+  [gating]=gating
   [clock_tree]=clock-check
   [floorplan_final]=check-final
   [eco_changes]="prod-limits PROD_LIMITS=changes"
