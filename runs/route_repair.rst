@@ -15,10 +15,11 @@ unless the line says otherwise. Run G's stage times were taken at 8 threads.
 Incremental routing after the repair
 ------------------------------------
 
-The stage now keeps the wires of every net whose pins neither changed nor
-moved. It legalizes with unchanged cells locked, clears the wires of the
-changed nets, ends the incremental global route and runs the detailed
-router on the database as it stands.
+The stage was changed to keep the wires of every net whose pins neither
+changed nor moved. It legalizes with unchanged cells locked, clears the
+wires of the changed nets, ends the incremental global route and runs the
+detailed router on the database as it stands. The run of record still
+clears every wire after that (see the second round below).
 
 The first try on run G's routed database repaired as before (441 slew
 violations found, 401 buffers, 337 hold buffers) and had 1,442 nets to
@@ -219,14 +220,91 @@ global routes of both the repair stage and the ECO. Neither was run again,
 so this cause is likely but not proven. It would also explain the repair
 stage's setup of -20.4 ps after routing.
 
+Second round, with placement estimates and a resistance-aware global route
+--------------------------------------------------------------------------
+
+Both scripts were run again with ``est::set_parasitics_src placement`` and
+``-resistance_aware`` on the incremental global route, at 4 threads. The
+repair stage ran on run H's routed database (``runs/closure.rst``), the ECO
+on run G's final database.
+
+.. list-table:: Repair stage on run H's routed database, routing only the changed nets
+   :header-rows: 1
+
+   * - step
+     - setup SS (ps)
+     - hold FF (ps)
+     - slew violations (flow's count)
+   * - after the first detailed route (7_1_route)
+     - -5.0
+     - +0.9
+     - 202
+   * - repaired, before routing
+     - +21.6
+     - +8.0
+     - 2
+   * - after routing the changed nets
+     - +26.9
+     - +5.9
+     - 14
+   * - run H itself, full reroute (for comparison)
+     - -5.6
+     - -1.0
+     - 117
+
+Routing only the changed nets kept the repair this time. The first attempt
+stopped on ``DRT-1231`` at ``u_gradient.g_queue[56].queue_share[12]/SI``
+(an unchanged flop on a kept net), 165 nets were cleared, and the second
+attempt (42 minutes at 4 threads) ended its ninth round with 37 routing
+markers (``FLW-0081``), which sign-off's routing check does not allow.
+With the time that was left, the run of record keeps the full reroute of
+runs G and H after the repair, and routing only the changed nets waits for
+a step that clears the markers it leaves.
+
+.. list-table:: Production ECO on run G's final database, second round
+   :header-rows: 1
+
+   * - figure
+     - base
+     - after routing, first round
+     - after routing, second round
+   * - setup WNS at SS (outputs)
+     - +7.8 ps (+43.8)
+     - -15.5 ps (+36.9)
+     - +6.3 ps (+47.1)
+   * - hold WNS at FF, 10 ps uncertainty
+     - -3.4 ps
+     - +1.5 ps
+     - +1.1 ps
+   * - pins over 90 / 120 ps at SS
+     - 430 / 63
+     - 269 / 118
+     - 185 / 64
+   * - pins over 90 / 120 ps at FF
+     - 55 / 22
+     - 96 / 56
+     - 44 / 19
+   * - instances touched
+     -
+     - 1.70%
+     - 1.76% (1,310: 1,140 added, 170 resized)
+   * - hold buffers
+     - 4.16%
+     - 4.14%
+     - 4.17%
+
+The resistance-aware route brought setup back (+6.3 ps) and the ECO routed
+clean (0 markers) in one attempt. The slew at SS is still over the
+production limit at 185 pins: the repair, on placement estimates with a 10%
+margin, left 81 pins over 90 ps before routing, and the routed wires added
+the rest.
+
 Unchecked
 ---------
 
-- The repair stage and the ECO with placement estimates and a
-  resistance-aware incremental global route, routed and extracted.
 - The added repair round at global route, carried through detailed
-  routing, and the slew count that it leaves there.
+  routing, and the slew count that it leaves there, until the run of record.
 - Slew at TT: the flow's sessions load SS and FF only.
-- The repaired pins still over 90 ps were not examined.
+- The ECO's pins still over 90 ps were not examined one by one.
 - Shift mode, which sign-off times separately. The flow's functional SDC
   leaves scan_en free, so shift paths are timed at the core clock.
