@@ -150,3 +150,27 @@ record check compares every later run with it.
      - 0
      - router 0; deck 0 outside stock rules
      - 69,711 cells, 54.2%; IR drop 6.8%
+   * - gated macro clocks, gradient store between bump rows, at f9fec19, in a copy (closure, H)
+     - sign-off
+     - +9.8 (sign-off)
+     - 0
+     - +0.8 at FF (sign-off)
+     - 0
+     - router 0; deck 0 outside stock rules
+     - 69,803 cells, 54.3%; IR drop 3.36%; 115.2 mW
+   * - repair stage on run H's routed database, routing only the changed nets (route_repair)
+     - detailed route
+     - +26.9 (flow)
+     - 0
+     - +5.9 at FF (flow)
+     - 0
+     - router 37 after 9 rounds
+     - 5,807 hold buffers (4.23%)
+   * - production ECO on run G's final database, second round (route_repair)
+     - detailed route
+     - +6.3 (flow)
+     - 0
+     - +1.1 at FF, 10 ps uncertainty (flow)
+     - 0
+     - router 0
+     - 1.76% of instances touched; 185 pins over 90 ps at SS
