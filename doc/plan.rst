@@ -703,3 +703,21 @@ We prepare for it in the base:
 The base revision's RTL and scripts stay frozen, so that make rebuilds its
 database. The ECO is a script on that database with its own sign-off
 configuration, which keeps the same limits and adds the production values.
+
+The ECO stage (``flow/prod_eco.tcl``, run by ``make prod``) reads the base's
+final database and its SPEF with the production constraints, removes the
+fill, and repairs slew (10% margin), setup and hold (2 ps over the 10 ps of
+uncertainty) with the resizer. Flop masters are kept out of the resizer,
+the clock nets are untouchable, and any clock-tree cell or flop that it
+resizes takes its base master back. Only new and resized cells are
+legalized, every other cell locked, and only the nets whose pins changed
+or moved lose their wires. The incremental global route is resistance
+aware, since without it the changed long nets stayed on M2 and M3 and lost
+20 ps of setup (``runs/route_repair.rst``). The detailed router then routes
+those nets, fill goes back in, and the stage writes the database, DEF,
+netlist and SPEF under ``build/cic_eco``.
+
+The base holds every hold path to 5 ps in its own timing ECO (flavour
+steps along the path), so that the 10 ps of the production revision finds
+few endpoints. On run G's database 15 endpoints at FF lay under 5 ps, and
+12 hold buffers mended them (``scripts/headroom.tcl``, ``runs/closure.rst``).
