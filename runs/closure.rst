@@ -106,6 +106,18 @@ because the power differed from the recorded figure.
 On run H the gradient store's VSS drop is 23.5 mV: 2.1 mV on its M4 bars,
 8.4 mV on M9 and 12.9 mV (55%) in the single-cut stacks.
 
+Our clock check failed on run H: the macro lead stayed in its window
+(116.3 to 135.7 ps at SS, 78.5 to 91.2 ps at FF), but the tree's slew at SS
+reached 112.2 ps at the table gate's output, and all 24 macro gates were
+over 90 ps::
+
+    func   SS   tree slew   112.2 at u_table.g_macro[1].u_sram.u_gate.u_icg/GCLK, 14463 pins, 24 over 90 (tree)   FAIL
+
+Each macro gate drives one macro clock pin of 25 fF, which the x3 gate
+took too slowly. The macro gates are x5 now (``MACRO_CLOCK_GATE_CELL``); on
+run H's placement their estimated output slew at SS was 70.4 to 72.5 ps,
+and the lead came to 105.7 to 127.9 ps at SS with one delay stage.
+
 Headroom for the production revision
 ------------------------------------
 
