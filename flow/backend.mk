@@ -83,8 +83,12 @@ endef
 
 # Slew, setup and hold repair on extracted parasitics, and routing of the
 # nets that it changed
-$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_1_route.odb flow/route_repair.tcl flow/extraction.tcl $(BACKEND_SCRIPTS)
+$(BUILD_DIR)/7_2_routed.odb: $(BUILD_DIR)/7_1_route.odb flow/route_repair.tcl flow/extraction.tcl $(BACKEND_SCRIPTS)
 	$(call ROUTE_WITH_RETRY,7_2_route_repair,route_repair,7_2_repaired.odb)
+
+# A second detailed route where the first left markers, and extraction
+$(BUILD_DIR)/7_route.odb: $(BUILD_DIR)/7_2_routed.odb flow/route_clean.tcl flow/extraction.tcl $(BACKEND_SCRIPTS)
+	$(call BACKEND_RUN,7_2_route_clean,route_clean)
 
 # Timing ECO on the routed database: the flavour swaps that slew, setup and
 # hold call for

@@ -1,4 +1,4 @@
-# Repair of the routed cic on extracted parasitics, and routing of what changed
+# Repair of the routed cic on extracted parasitics, and routing of the nets that it changed
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] backend_common.tcl]
 source [file join [file dirname [info script]] extraction.tcl]
@@ -48,29 +48,8 @@ if {!$attempt} {
   write_db $build/7_2_repaired.odb
 }
 
-# Every signal wire goes, and the router routes the whole design again from
-# the global routes kept in the database. Routing only the changed nets
-# stopped on pins of unchanged flops without an access point (DRT-1231) in
-# every attempt, and its second attempt on run H's database still had 5,120
-# markers after the router's first round, where the full route is clean
-# after 23 minutes (runs/route_repair.rst).
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-}
-utl::info FLW 94 "wires of all $cleared signal nets cleared"
-
 detailed_route_or_clear $reports/7_route_drc.rpt $build/logs/7_route_repair_maze.log $log $build/7_2_repaired.odb
 check_routed_design $reports/7_route_drc.rpt $reports/7_route_antennas.txt
-write_db $build/7_route.odb
-
-# Reports on a fresh extraction
-extract_flow_parasitics $build/7_route.spef
-set ::clock_tree_built 1
-read_flow_constraints
-report_stage_timing 7_route
-report_hold_buffers 7_route
-report_hold_histogram $reports/7_route_hold.txt
+# Markers that the router leaves here go to a second detailed route in a
+# session of its own (flow/route_clean.tcl)
+write_db $build/7_2_routed.odb

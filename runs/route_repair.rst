@@ -257,9 +257,13 @@ stopped on ``DRT-1231`` at ``u_gradient.g_queue[56].queue_share[12]/SI``
 (an unchanged flop on a kept net), 165 nets were cleared, and the second
 attempt (42 minutes at 4 threads) ended its ninth round with 37 routing
 markers (``FLW-0081``), which sign-off's routing check does not allow.
-With the time that was left, the run of record keeps the full reroute of
-runs G and H after the repair, and routing only the changed nets waits for
-a step that clears the markers it leaves.
+A second detailed route of that database, in a session of its own, cleared
+the 37 markers in 19 minutes at 6 threads (35 markers through the first
+three rounds, 0 after the eighth) and left the timing as it was: +26.9 ps
+of setup, +5.9 ps of hold and 14 slew violations on a fresh extraction.
+That step is now ``flow/route_clean.tcl``, and the repair stage no longer
+clears every wire. Run I, the run of record, was started before this and
+still used the full reroute; no full build has run the new stages yet.
 
 .. list-table:: Production ECO on run G's final database, second round
    :header-rows: 1
