@@ -14,14 +14,14 @@ Yosys and OpenROAD Tcl flow, in two revisions: the base, and the production
 revision, an ECO on the routed base for 10 ps of hold uncertainty and 90 ps
 of maximum transition.
 
-![routed layout](runs/grid_eco.png)
+![routed layout](runs/closure.png)
 
-The base's final database of run G (207.36 x 129.60 um core), made by
-`make layout-picture PICTURE_DB=build/cic/8_final.odb PICTURE_PNG=runs/grid_eco.png`;
-the gradient store has since moved south, between two bump rows:
+The base's final database of run H (207.36 x 129.60 um core), made by
+`make layout-picture PICTURE_DB=build/cic/8_final.odb PICTURE_PNG=runs/closure.png`:
 macros dark grey, flops coloured by unit (sketch blue, gradient monitor
 green, table red, message queue orange, descriptor pipe purple,
-pass-through brown, registers pink), other logic light grey.
+pass-through brown, registers pink), other logic light grey. The gradient
+store is the macro on the west, halfway between two bump rows.
 
 ## Targets and results
 
