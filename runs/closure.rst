@@ -156,6 +156,36 @@ pins over 90 ps, and the hold buffers that ``repair_timing -hold
      - 63
      - 437
 
+Run I's base (the closure run, below), read the same way:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner, mode
+     - endpoints with hold under 5 ps
+     - pins over 120 ps
+     - pins over 90 ps
+   * - FF, func
+     - 0
+     - 0
+     - 8
+   * - FF, shift
+     - 0
+     - 0
+     - 8
+   * - TT, func
+     - 0
+     - 0
+     - 10
+   * - SS, func
+     - 0
+     - 7
+     - 199
+
+The base's own timing ECO now takes hold paths under 5 ps as well as
+failing ones, and the second slew repair at global route left far fewer
+pins for the production revision.
+
 Against the production budget (at most 3% of the base's 69,711 instances,
 2,091 cells, and hold buffers under 8% of the cell area, the base being at
 4.16%) the hold side is small. The slew side at SS is the larger part, and
