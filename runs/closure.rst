@@ -190,3 +190,81 @@ Against the production budget (at most 3% of the base's 69,711 instances,
 2,091 cells, and hold buffers under 8% of the cell area, the base being at
 4.16%) the hold side is small. The slew side at SS is the larger part, and
 the repair at global route now takes most of it (``runs/route_repair.rst``).
+
+Run I, the run of record
+------------------------
+
+Run I is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+``42532fd`` with an empty ``build/``, uninterrupted: the base to GDS, the
+production ECO on its final database to GDS, both sign-offs side by side,
+then our own checks and the views. While it ran, the clone's
+``signoff/pending`` and run records were brought up to later commits
+(``e2f60e8`` before the sign-offs began, more rows after); no input of the
+flow changed. It used the full reroute after the repair, the stage as it
+stood at ``42532fd``. Stage times at 8 threads: synthesis 67 s, floorplan
+20 s, grid 174 s, placement 96 s, clock tree 314 s, global route 344 s,
+repair at global route 881 s, detailed route 2,323 s, repair and reroute
+1,926 s, timing ECO 155 s, final 123 s, GDS 14 s, production ECO 450 s and
+992 s (one DRT-1231 retry).
+
+::
+
+    cic: SIGNOFF OPEN cic (not signed off): 25 passed; open: ir, electrical
+    cic_eco: SIGNOFF FAIL cic_eco (not signed off): 24 passed; failed: frozen, clocks; open: ir, electrical
+        fail drop/VSS: 3.3567 % (at most 3), 23.5 mV at u_gradient.u_store.u_macro (25.26, 101.52)
+        fail slew/func/SS: 7 pins over; worst wire20406/A 0.1333 ns (at most 0.12)
+        fail placement: 55 changes: _44222_ (was 92.178 82.62 R0, is 91.476 82.89 MX), ...
+        fail slew/func/TT: 60.434 ps (at most 60), u_desc_pipe.g_stage[6].data[146]$_DFF_P_/CLK
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run G
+     - run I, base
+     - run I, production
+   * - setup at SS
+     - +7.8 ps
+     - +12.9 ps
+     - +13.8 ps
+   * - hold at FF
+     - +2.1 ps
+     - +5.7 ps
+     - +0.8 ps (10 ps uncertainty)
+   * - pins over the limit at SS / TT / FF
+     - 63 / 31 / 22 (120 ps)
+     - 7 / 0 / 0 (120 ps)
+     - 157 / 52 / 29 (90 ps)
+   * - drop, VDD / VSS
+     - 6.83% / 3.73%
+     - 3.00% / 3.36%
+     - 3.00% / 3.36%
+   * - power (TT), of it macros
+     - 143.4 mW, 96.6 mW
+     - 115.8 mW, 68.4 mW
+     - 115.9 mW, 68.4 mW
+   * - placed cells, utilization
+     - 69,711, 54.2%
+     - 70,696, 54.8%
+     - 71,600, 55.1%
+   * - hold buffers
+     - 5,693 (4.16%)
+     - 5,644 (4.06%)
+     - 5,659 (4.04%)
+   * - clock pin slew at TT
+     - 38.5 ps
+     - 58.2 ps
+     - 60.4 ps
+
+The base's second slew repair at global route left 13 flow violations after
+the first detailed route (run H had 202), and the repair, the full reroute
+and the timing ECO brought the base to +12.9 ps of setup, +5.7 ps of hold and
+7 pins over 120 ps at SS. The gradient store's VDD drop is now within the
+limit, its VSS drop 0.36 points over.
+
+The production ECO touched 1,006 instances (1.33%: 904 added, 102 resized)
+and met setup and hold at 10 ps of uncertainty. It failed ``frozen`` because
+55 of the resized cells were legalized away from their base sites, and its
+slew at 90 ps stays open: the scan_en pins of the message queue's clock
+gates read 196 ps at TT and FF, and long rerouted wires lead at SS. One
+register clock pin read 60.4 ps at TT, 0.4 ps over sign-off's bar.

@@ -174,3 +174,11 @@ record check compares every later run with it.
      - 0
      - router 0
      - 1.76% of instances touched; 185 pins over 90 ps at SS
+   * - run of record at 42532fd, both revisions, base SIGNOFF OPEN, production SIGNOFF FAIL (closure, I)
+     - sign-off
+     - +12.9 base, +13.8 production (sign-off)
+     - 0
+     - +5.7 at FF base, +0.8 production at 10 ps (sign-off)
+     - 0
+     - router 0; deck 0 outside stock rules
+     - 70,696 cells, 54.8%; IR drop 3.36%; 115.8 mW; ECO 1.33% touched

@@ -16,7 +16,7 @@ of maximum transition.
 
 ![routed layout](runs/closure.png)
 
-The base's final database of run H (207.36 x 129.60 um core), made by
+The base's final database of run I (207.36 x 129.60 um core), made by
 `make layout-picture PICTURE_DB=build/cic/8_final.odb PICTURE_PNG=runs/closure.png`:
 macros dark grey, flops coloured by unit (sketch blue, gradient monitor
 green, table red, message queue orange, descriptor pipe purple,
@@ -25,32 +25,35 @@ store is the macro on the west, halfway between two bump rows.
 
 ## Targets and results
 
-The base's figures are from run H (`runs/closure.rst`): `make signoff` of
-commit `f9fec19` in a copy of the repository, which ended in SIGNOFF FAIL
-(ir and electrical open, and the record check failing only because the
-power fell from the recorded 143.4 mW). Run G (`runs/grid_eco.rst`, commit
-`1d4a41a`) is the last run of record from a fresh clone. The production
-revision's figures are from its ECO stage on run G's final database
-(`runs/route_repair.rst`), which sign-off has not judged yet. Run I, both
-revisions from a fresh clone of `42532fd`, was running when this was
-written. Neither revision is signed off.
+Figures are from run I (`runs/closure.rst`): `make signoff` in a fresh clone
+of commit `42532fd` with an empty `build/`, uninterrupted, from synthesis
+through both revisions' GDS, both sign-offs and our own checks. While it ran,
+the clone's `signoff/pending` and run records were brought up to later
+commits; no flow input changed. Neither revision is signed off. The base
+ended in **SIGNOFF OPEN** (25 checks pass; ir and electrical are open and
+listed). The production revision ended in **SIGNOFF FAIL**: ir and
+electrical open, and `frozen` (placement) and `clocks` (one pin's slew at TT)
+failed; both are listed in `signoff/pending` since.
 
-| target (specification) | base revision (run H) | production revision (ECO on run G's database, flow's figures) | where |
+| target (specification) | base revision | production revision | where |
 | --- | --- | --- | --- |
-| core clock 941 ps at SS, OCV 5%, setup uncertainty 28 ps | +9.8 ps at SS, output budgets included | +6.3 ps at SS (outputs +47.1 ps) | sign-off `slack`; flow |
-| hold uncertainty 5 ps (production 10 ps), at FF too | +0.8 ps at FF, both modes | +1.1 ps at FF | sign-off `slack`; flow |
-| maximum transition 120 ps (production 90 ps) | 75 pins over at SS, 32 at TT, 24 at FF | 185 pins over 90 ps at SS, 44 at FF | sign-off `electrical`; flow |
-| static IR drop 3% per rail | 3.00% VDD, 3.36% VSS, both at the gradient store; every other macro under 2.4%, cells under 1.4% | same grid | sign-off `ir` |
-| power of the sustained workload | 115.2 mW at TT (68.4 mW in the macros), from 143.4 mW in run G | | sign-off `power` |
-| throughput at least 981 per 1,000 cycles, latency 8 cycles | 984, 8 | same RTL | sign-off `bench` |
-| about 50,000 cells | 45,939 logic cells at synthesis; 69,803 placed | | sign-off `size`, `placement` |
-| rectangle 1.6:1, 53% utilization | core 207.36 x 129.60 um (frozen), 54.3% | same outline | sign-off `placement`, own floorplan check |
-| SLVT at most 35% of cells | 20.7% | | own floorplan check |
-| clean layout, M1 to M7 signal | no router marker, DRC clean outside stock rules, LVS pass | router 0 markers | sign-off `routing`, `drc`, `lvs` |
-| macro clock lead 80 to 160 ps at SS, 40 ps at FF | 116.3 to 135.7 ps at SS, 78.5 to 91.2 ps at FF | unmoved tree | own clock check |
-| clock tree slew 90 ps at SS | 112.2 ps at the macro gates (failed; x5 gates since) | | own clock check |
-| ECO: at most 3% of instances, hold buffers under 8% | | 1.76% touched, hold buffers 4.17% | flow; own ECO limit checks |
-| coverage, mutants | 100% lines and branches; 28 of 30 mutants, 20 of 20 in control | | sign-off `coverage`, `mutants` |
+| core clock 941 ps at SS, OCV 5%, setup uncertainty 28 ps | +12.9 ps at SS, output budgets included; met at TT and FF | +13.8 ps at SS | sign-off `slack` |
+| hold at FF (uncertainty 5 ps base, 10 ps production) | +5.7 ps at FF, both modes | +0.8 ps at FF, both modes | sign-off `slack` |
+| maximum transition (120 ps base, 90 ps production) | 7 pins over at SS (worst 133 ps), none at TT or FF | 157 pins over at SS, 52 at TT, 29 at FF | sign-off `electrical` |
+| static IR drop 3% per rail | VDD 3.00% (met), VSS 3.36%, both at the gradient store; other macros under 2.4%, cells under 1.4% | the same | sign-off `ir` |
+| power of the sustained workload | 115.8 mW at TT (68.4 mW in the macros), from 143.4 mW in run G | 115.9 mW | sign-off `power` |
+| throughput at least 981 per 1,000 cycles, latency 8 cycles | 984, 8 | the same RTL | sign-off `bench` |
+| about 50,000 cells | 45,939 logic cells (48,099 with buffers) at synthesis; 70,696 placed | 71,600 placed | sign-off `size`, `placement` |
+| rectangle 1.6:1, 53% utilization | core 207.36 x 129.60 um (frozen), 54.8% | 55.1% | sign-off `placement`, own floorplan check |
+| clean layout, M1 to M7 signal | no router marker; DRC clean outside the stock rules; LVS pass | the same | sign-off `routing`, `drc`, `lvs` |
+| macro clock lead 80 to 160 ps at SS, 40 ps at FF | 104.3 to 126.3 ps at SS, 70.5 to 85.7 ps at FF (clock-tree stage) | tree unmoved | own clock check |
+| clock pin slew at TT 60 ps | 58.2 ps | 60.4 ps at one pin | sign-off `clocks` |
+| ECO: cells added or resized on at most 3% of instances | | 1,006 (904 added, 102 resized), 1.33% | ECO stage, own `eco_changes` |
+| ECO: hold buffers under 8% of cell area | 5,644 hold buffers, 4.06% | 5,659, 4.04% | own `eco_hold` |
+| ECO: clock tree, macros and flops unmoved | | 55 resized cells moved (frozen placement failed) | sign-off `frozen`, own `eco_changes` |
+| ECO: logic equivalent to the base | | equivalent (scan_en = 0) | sign-off `equiv`, `frozen` |
+| coverage, mutants | 100% lines and branches; 28 of 30 mutants, 20 of 20 in control | the same | sign-off `coverage`, `mutants` |
+| gate-level simulation | synthesized and final netlists pass | final netlist passes | sign-off `gatesim` |
 
 ## Status
 
@@ -74,20 +77,23 @@ revisions with a read-back check, `make signoff` for both revisions, and CI
 (`make ci`; a dry run with an empty `HOME` at `42532fd` passed 8 of 8).
 
 Open, each with its figure in `signoff/pending`:
-- static IR drop at the gradient store, 3.00% on VDD and 3.36% on VSS in
-  run H, against 3%; half of it lies in the single-cut stacks from its pin
+- static IR drop at the gradient store: 3.36% on VSS in run I, against 3%
+  (VDD at 3.00% is met); 55% of it lies in the single-cut stacks from its pin
   bars to M9;
-- maximum transition in the base (75 pins over 120 ps at SS in run H, left
-  by the full reroute after the repair; routing only the changed nets kept
-  14 violations on run H's database) and in the production revision (185
-  pins over 90 ps at SS);
+- maximum transition: 7 pins over 120 ps at SS in the base, and 157 pins over
+  90 ps at SS (52 at TT, 29 at FF) in the production revision;
+- the production ECO moved 55 resized base cells (frozen placement) and
+  left one register clock pin at 60.4 ps at TT;
 - a full build with the repair stage that routes only the changed nets and
-  its marker clean-up (committed after run I started).
+  its marker clean-up (`flow/route_clean.tcl`), committed after run I
+  started: on run H's database it gave +26.9 ps of setup, +5.9 ps of hold
+  and 14 slew violations with no router marker.
 
 ## Release
 
 Release 1.0 is not made: it needs SIGNOFF PASS from both configurations and
-`signoff run --release` on each, and the items above are open.
+`signoff run --release` on each, and the items above are open. Its
+candidate's figures are run I's, from commit `42532fd`.
 
 ## Layout of the repository
 
