@@ -578,8 +578,19 @@ the gradient RAM, which has 20 bars of each net against the sketch banks'
 Runs F and G (``runs/grid_eco.rst``), full builds with this grid, measured
 6.8% on VDD at the gradient RAM, 3.7% on VSS at a sketch bank and at most
 1.7% at any standard cell; run G's layout has no deck marker outside the
-rules that stock blocks break. The macros' drop stays over the limit and is
-listed as pending.
+rules that stock blocks break.
+
+Taken apart along its path (``scripts/ir_path.py`` on sign-off's current
+and voltage files), run G's worst drop lay 69% on the two M9 straps over the
+gradient RAM, which carried its whole current from a VDD bump 12 to 40 um
+away, 23% in the single-cut stacks and 8% on the M4 bars. The gradient RAM
+now stands halfway between a VDD and a VSS bump of its column, the bump
+columns moved to x = 25.1 + 40i um, and the macro clocks are gated. Run I
+(``runs/closure.rst``) measured 3.00% on VDD and 3.36% on VSS, both at the
+gradient RAM, under 2.4% at every other macro and under 1.4% at any
+standard cell. The VSS drop stays over the limit and is listed as pending;
+55% of it lies in the single-cut stacks, which pdngen would not build with
+more cuts where an M9 strap overhangs the macro's edge.
 
 Timing budgets
 --------------
