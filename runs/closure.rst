@@ -262,8 +262,13 @@ and the timing ECO brought the base to +12.9 ps of setup, +5.7 ps of hold and
 7 pins over 120 ps at SS. The gradient store's VDD drop is now within the
 limit, its VSS drop 0.36 points over.
 
-The production ECO touched 1,006 instances (1.33%: 904 added, 102 resized)
-and met setup and hold at 10 ps of uncertainty. It failed ``frozen`` because
+The production ECO touched 1,006 of the base's 70,709 instances (1.42%, fill
+and taps aside: 904 added, 102 resized), changed none of the 12,997
+clock-tree cells, macros, flops and clock gates, kept hold buffers and
+every other cell it added to 4.80% of the cell area (our ECO checks), and
+met setup and hold at 10 ps of uncertainty. Our clock check passed on the
+base: lead 110.3 to 130.8 ps at SS and 75.1 to 88.8 ps at FF, tree slew
+71.5 ps at SS. It failed ``frozen`` because
 55 of the resized cells were legalized away from their base sites, and its
 slew at 90 ps stays open: the scan_en pins of the message queue's clock
 gates read 196 ps at TT and FF, and long rerouted wires lead at SS. One

@@ -46,11 +46,11 @@ failed; both are listed in `signoff/pending` since.
 | about 50,000 cells | 45,939 logic cells (48,099 with buffers) at synthesis; 70,696 placed | 71,600 placed | sign-off `size`, `placement` |
 | rectangle 1.6:1, 53% utilization | core 207.36 x 129.60 um (frozen), 54.8% | 55.1% | sign-off `placement`, own floorplan check |
 | clean layout, M1 to M7 signal | no router marker; DRC clean outside the stock rules; LVS pass | the same | sign-off `routing`, `drc`, `lvs` |
-| macro clock lead 80 to 160 ps at SS, 40 ps at FF | 104.3 to 126.3 ps at SS, 70.5 to 85.7 ps at FF (clock-tree stage) | tree unmoved | own clock check |
+| macro clock lead 80 to 160 ps at SS, 40 ps at FF; tree slew 90 ps at SS | 110.3 to 130.8 ps at SS, 75.1 to 88.8 ps at FF; tree slew 71.5 ps at SS | tree unmoved | own clock check |
 | clock pin slew at TT 60 ps | 58.2 ps | 60.4 ps at one pin | sign-off `clocks` |
-| ECO: cells added or resized on at most 3% of instances | | 1,006 (904 added, 102 resized), 1.33% | ECO stage, own `eco_changes` |
-| ECO: hold buffers under 8% of cell area | 5,644 hold buffers, 4.06% | 5,659, 4.04% | own `eco_hold` |
-| ECO: clock tree, macros and flops unmoved | | 55 resized cells moved (frozen placement failed) | sign-off `frozen`, own `eco_changes` |
+| ECO: cells added or resized on at most 3% of instances | | 1,006 of 70,709 (904 added, 102 resized), 1.42% | own `eco_changes` |
+| ECO: hold buffers under 8% of cell area | 5,644 hold buffers, 4.06% | 4.80%: 5,659 hold buffers and every other buffer or delay cell that the ECO added (889) | own `eco_hold` |
+| ECO: clock tree, macros and flops unmoved | | 0 of 12,997 changed; but 55 resized logic cells moved, which sign-off's frozen placement refuses | own `eco_changes`, sign-off `frozen` |
 | ECO: logic equivalent to the base | | equivalent (scan_en = 0) | sign-off `equiv`, `frozen` |
 | coverage, mutants | 100% lines and branches; 28 of 30 mutants, 20 of 20 in control | the same | sign-off `coverage`, `mutants` |
 | gate-level simulation | synthesized and final netlists pass | final netlist passes | sign-off `gatesim` |
