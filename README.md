@@ -33,7 +33,10 @@ commits; no flow input changed. Neither revision is signed off. The base
 ended in **SIGNOFF OPEN** (25 checks pass; ir and electrical are open and
 listed). The production revision ended in **SIGNOFF FAIL**: ir and
 electrical open, and `frozen` (placement) and `clocks` (one pin's slew at TT)
-failed; both are listed in `signoff/pending` since.
+failed; both are listed in `signoff/pending` since. Every one of our own
+checks passed: scan shift and the floorplan on both revisions, the
+four-state check, the gated macro clocks, the clock tree, the ECO's limits,
+and the read-back of both revisions' views.
 
 | target (specification) | base revision | production revision | where |
 | --- | --- | --- | --- |
@@ -70,8 +73,8 @@ self-checking bench, constraints for both modes and both revisions, the flow
 from RTL to GDS (synthesis, floorplan with the outline frozen at 207.36 x
 129.60 um, power grid, placement with scan stitching, clock trees with a
 gated early macro branch, global routing with two slew repairs, detailed
-routing, repair on extracted parasitics with a full reroute, a timing ECO by
-flavour swaps, fill, GDS), the production ECO stage with its own sign-off
+routing, repair on extracted parasitics, a timing ECO by flavour swaps,
+fill, GDS), the production ECO stage with its own sign-off
 configuration, `[frozen]` table and limit checks, the hand-off views of both
 revisions with a read-back check, `make signoff` for both revisions, and CI
 (`make ci`; a dry run with an empty `HOME` at `42532fd` passed 8 of 8).
