@@ -273,3 +273,15 @@ base: lead 110.3 to 130.8 ps at SS and 75.1 to 88.8 ps at FF, tree slew
 slew at 90 ps stays open: the scan_en pins of the message queue's clock
 gates read 196 ps at TT and FF, and long rerouted wires lead at SS. One
 register clock pin read 60.4 ps at TT, 0.4 ps over sign-off's bar.
+
+The production revision's sign-off was run again on run I's databases, in
+the same clone, with the ``frozen`` and ``clocks`` rows added to
+``signoff/pending`` (``signoff run signoff/cic_eco.toml`` alone, not
+``make signoff``)::
+
+    SIGNOFF OPEN cic_eco (not signed off): 25 passed; open: frozen, ir, clocks, electrical
+
+Every own check passed in run I: scan shift on both final netlists, the
+four-state check, the gated macro clocks, the clock tree, the floorplan on
+both revisions, the ECO's changed and fixed cells and its buffer share, and
+the read-back of both revisions' views.

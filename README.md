@@ -33,7 +33,9 @@ commits; no flow input changed. Neither revision is signed off. The base
 ended in **SIGNOFF OPEN** (25 checks pass; ir and electrical are open and
 listed). The production revision ended in **SIGNOFF FAIL**: ir and
 electrical open, and `frozen` (placement) and `clocks` (one pin's slew at TT)
-failed; both are listed in `signoff/pending` since. Every one of our own
+failed; both are listed in `signoff/pending` since, and the production
+sign-off run again on run I's databases with that list ended in SIGNOFF OPEN
+(25 pass; frozen, ir, clocks and electrical open). Every one of our own
 checks passed: scan shift and the floorplan on both revisions, the
 four-state check, the gated macro clocks, the clock tree, the ECO's limits,
 and the read-back of both revisions' views.
@@ -77,7 +79,8 @@ routing, repair on extracted parasitics, a timing ECO by flavour swaps,
 fill, GDS), the production ECO stage with its own sign-off
 configuration, `[frozen]` table and limit checks, the hand-off views of both
 revisions with a read-back check, `make signoff` for both revisions, and CI
-(`make ci`; a dry run with an empty `HOME` at `42532fd` passed 8 of 8).
+(`make ci`; dry runs with an empty `HOME` at `42532fd` and at `1102b27`
+passed 8 of 8).
 
 Open, each with its figure in `signoff/pending`:
 - static IR drop at the gradient store: 3.36% on VSS in run I, against 3%
