@@ -51,6 +51,10 @@ export M8_PITCH := 0.54
 export M9_WIDTH := 1.8
 export M9_PITCH := 4.32
 export MACRO_M8_WIDTH := 0.288
+# Extra stacks along the gradient store's supply bars, whose current per bar
+# is the highest of the macros
+export MACRO_STACK_CELLS := fakeregfile_64x64
+export MACRO_STACK_PITCH := 1.08
 # Bump sites in the block's coordinates: the chip places the block so that
 # bump columns fall at x = 25.1 + 40i um and rows at y = 1.6 + 40j um, VDD
 # where i + j is even. At 25.3 the VSS bump by the fifth row's east bank
@@ -93,7 +97,7 @@ $(BUILD_DIR)/1_synth.v: $(RTL_FILES) $(BUILD_DIR)/sketch_rows flow/synth.tcl flo
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/1_synth.v flow/floorplan.tcl flow/taps.tcl flow/setup.tcl flow/flow.mk
 	/usr/bin/time -f '%e s' -o $(LOGS)/2_floorplan.time $(OPENROAD) flow/floorplan.tcl > $(LOGS)/2_floorplan.log 2>&1 || (tail -20 $(LOGS)/2_floorplan.log; false)
 
-$(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl flow/setup.tcl flow/flow.mk
+$(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_floorplan.odb flow/pdn.tcl flow/macro_stacks.tcl flow/setup.tcl flow/flow.mk
 	/usr/bin/time -f '%e s' -o $(LOGS)/3_pdn.time $(OPENROAD) flow/pdn.tcl > $(LOGS)/3_pdn.log 2>&1 || (tail -20 $(LOGS)/3_pdn.log; false)
 
 # Feed points for sign-off, regenerated and committed when the grid changes

@@ -138,6 +138,9 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 13 "$macro_straps M8 straps over the macros' supply pins"
 
+source [file join [file dirname [info script]] macro_stacks.tcl]
+add_macro_stacks $::env(MACRO_STACK_CELLS) $::env(MACRO_STACK_PITCH)
+
 # Stack pads on M6
 # Each stack has an M6 pad of 0.054 x 0.054 um, and its M5-M6 cut an M6
 # enclosure of 0.046 x 0.054 um. Both count as wide metal (over 0.033 um),
