@@ -44,6 +44,29 @@ proc copy_sbox {swire sbox dx dy} {
   }
 }
 
+# One V8 cut with its M8 patch, and an M9 patch of the enclosure that
+# pdngen's via gives across the strap
+proc macro_top_cut {block via} {
+  set cut [$block findVia via8_9_cut]
+  if {$cut ne "NULL"} {
+    return $cut
+  }
+  set cut [odb::dbVia_create $block via8_9_cut]
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    switch [$layer getName] {
+      V8 - M8 {
+        odb::dbBox_create $cut $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+      M9 {
+        set half [ord::microns_to_dbu 0.02]
+        odb::dbBox_create $cut $layer -$half [$box yMin] $half [$box yMax]
+      }
+    }
+  }
+  return $cut
+}
+
 proc add_macro_stacks {cells pitch} {
   set block [ord::get_db_block]
   set pitch [ord::microns_to_dbu $pitch]
@@ -121,6 +144,9 @@ proc add_macro_stacks {cells pitch} {
       }
 
       # V8 arrays where the M9 straps cross the M8 straps
+      # The cuts take a via of their own whose M9 patch stays inside the
+      # strap, since pdngen's via spans the strap's width and would stick
+      # out of it once moved along.
       foreach top $top_cuts {
         lassign $top sbox via x y
         set strap {}
@@ -133,6 +159,7 @@ proc add_macro_stacks {cells pitch} {
         if {$strap eq "" || $via eq "NULL"} {
           continue
         }
+        set cut [macro_top_cut $block $via]
         lassign $strap x0 y0 x1 y1
         set half_width 0
         foreach via_box [$via getBoxes] {
@@ -151,7 +178,7 @@ proc add_macro_stacks {cells pitch} {
             if {$row == 0 && $column == 0} {
               continue
             }
-            odb::dbSBox_create $swire $via [expr {$x + $column * $cut_pitch}] $cut_y [$sbox getWireShapeType]
+            odb::dbSBox_create $swire $cut [expr {$x + $column * $cut_pitch}] $cut_y [$sbox getWireShapeType]
             incr cuts
           }
         }
