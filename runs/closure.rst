@@ -285,3 +285,58 @@ Every own check passed in run I: scan shift on both final netlists, the
 four-state check, the gated macro clocks, the clock tree, the floorplan on
 both revisions, the ECO's changed and fixed cells and its buffer share, and
 the read-back of both revisions' views.
+
+More cuts at the macros
+-----------------------
+
+After run I, 55% of the gradient store's VSS drop lay in its stacks. Each
+pdngen stack from a macro's M4 bar to an M9 strap has one cut on every
+level, V8 included, since the via is sized on the bar's crossing with the
+strap and the bar's M8 strap is drawn after pdngen. The store is 8.36 um
+wide, so each of its bars met M9 in two places for each net.
+
+Two changes now follow the macro straps in ``flow/pdn.tcl``
+(``flow/macro_stacks.tcl``):
+
+- every crossing of a macro's M8 strap with an M9 strap of its net gets an
+  array of V8 cuts at the 0.114 um pitch that the deck allows (up to three
+  rows across the 0.288 um strap), on every macro;
+- along each bar of the gradient store, copies of the bar's own stack
+  without its V8 stand every 1.08 um and at least 0.5 um from the stacks
+  that pdngen built, and the bar's M8 strap gathers them.
+
+Both were judged by sign-off on run I's routed database with the shapes
+added by script (``--only ir`` and ``--only drc``), so the stacks over the
+store overlapped some of run I's signal wires there, which the drop does not
+see. The first try copied pdngen's V8 via, whose M9 patch spans the strap;
+moved along the strap it stuck out, and drc failed::
+
+    fail rule/M9.L.1: 1511 of 'Minimum feature length of M9 : 40nm'
+    fail rule/M9.S.1: 1678 of 'Min. spacing between two M9' edges ...'
+    fail rule/M9.S.5: 67 of 'Min. spacing between two M9' edges ...'
+
+The cuts now take a via of their own with a 40 nm M9 patch inside the strap,
+and drc passed on the default windows and on those of seeds 2 and 3 (59 of
+the die's 294 windows each).
+
+.. list-table:: Static drop on run I's database
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - run I as built
+     - 3.00% (gradient store)
+     - 3.36% (gradient store)
+   * - V8 arrays (pdngen's via) and stacks every 1.08 um
+     - 1.26% (sketch bank)
+     - 1.60% (sketch bank)
+   * - the same with stacks every 0.54 um
+     - 1.26%
+     - 1.60%
+   * - V8 arrays with their own via, stacks every 1.08 um (built)
+     - 1.29% (gradient store)
+     - 1.96% (sketch bank)
+
+The grid adds 162 stacks and 108,650 V8 cuts. Run J is the first full build
+with it.
