@@ -588,9 +588,12 @@ now stands halfway between a VDD and a VSS bump of its column, the bump
 columns moved to x = 25.1 + 40i um, and the macro clocks are gated. Run I
 (``runs/closure.rst``) measured 3.00% on VDD and 3.36% on VSS, both at the
 gradient RAM, under 2.4% at every other macro and under 1.4% at any
-standard cell. The VSS drop stays over the limit and is listed as pending;
-55% of it lies in the single-cut stacks, which pdngen would not build with
-more cuts where an M9 strap overhangs the macro's edge.
+standard cell. 55% of the VSS drop lay in the single-cut stacks, which
+pdngen would not build with more cuts where an M9 strap overhangs the
+macro's edge. Each crossing of a macro's M8 strap with an M9 strap of its
+net now gets an array of V8 cuts, and the gradient RAM's bars a stack every
+1.08 um to their M8 straps (``flow/macro_stacks.tcl``). On run I's database
+that brought the worst drop to 1.29% on VDD and 1.96% on VSS.
 
 Timing budgets
 --------------
