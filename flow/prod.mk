@@ -6,6 +6,11 @@ PROD_SDC_FUNC := constraints/cic_eco_func.sdc
 PROD_SDC_SHIFT := constraints/cic_eco_shift.sdc
 PROD_CONSTRAINTS := $(PROD_SDC_FUNC) $(PROD_SDC_SHIFT) $(CONSTRAINTS) $(SDC_SHIFT)
 
+# Repair rounds, and the global router's adjustments for the nets that the
+# ECO routes again among the wires that stay
+export PROD_REPAIR_ROUNDS := 3
+export PROD_GRT_LAYER_ADJUSTMENTS := M2 0.3 M3 0.1 M4 0 M5 0 M6 0 M7 0
+
 # Base database that the ECO starts from, and the database that the own checks judge
 PROD_BASE_DB ?= $(BUILD_DIR)/8_final.odb
 PROD_CHECK_DB ?= $(PROD_DIR)/8_final.odb
@@ -17,20 +22,29 @@ prod-eco: $(PROD_DIR)/8_final.odb
 prod-gds: $(PROD_DIR)/8_final.gds
 
 # Hold and slew repair at the production values, incremental routing and
-# fill. Should the router stop on a pin without an access point (FLW-0093
-# after DRT-1231), the stage runs again in a new session on the repaired
-# database that the attempt before wrote, up to four attempts, as the
-# base's rerouting stages do (flow/backend.mk).
-$(PROD_DIR)/8_final.odb: $(PROD_BASE_DB) flow/prod_eco.tcl $(BACKEND_SCRIPTS) flow/extraction.tcl $(PROD_CONSTRAINTS)
-	@mkdir -p $(PROD_LOGS) $(PROD_DIR)/reports
-	rm -f $@ $(PROD_DIR)/8_eco_repaired.odb $(PROD_LOGS)/8_prod_eco*.log
-	attempt=0; \
-	until log=$(PROD_LOGS)/8_prod_eco_$$attempt.log; \
-	    THREADS=$(BACKEND_THREADS) BUILD_DIR=$(PROD_DIR) BASE_DB=$(PROD_BASE_DB) \
-	    SDC_FUNC=$(PROD_SDC_FUNC) SDC_SHIFT=$(PROD_SDC_SHIFT) ROUTE_ATTEMPT=$$attempt ROUTE_LOG=$$log \
-	    /usr/bin/time -f '%e s' -o $$log.time $(OPENROAD) flow/prod_eco.tcl > $$log 2>&1; do \
-	  if ! grep -q 'FLW-0093' $$log || [ $$attempt -ge 3 ]; then tail -20 $$log; rm -f $@; exit 1; fi; \
-	  attempt=$$((attempt + 1)); \
+# fill, in one pass for each entry of PROD_WIRE_SCALES. A second pass
+# (PROD_WIRE_SCALES = 1 3) starts from the first one's routed and extracted
+# database (in pass1) and repairs what routing left over the slew target,
+# with the wire estimate scaled by its entry. Should the router stop on a
+# pin without an access point (FLW-0093 after DRT-1231), a pass runs again
+# in a new session on the repaired database that the attempt before wrote,
+# up to four attempts, as the base's rerouting stages do (flow/backend.mk).
+PROD_WIRE_SCALES ?= 1
+$(PROD_DIR)/8_final.odb: $(PROD_BASE_DB) flow/prod_eco.tcl flow/prod_common.tcl $(BACKEND_SCRIPTS) flow/extraction.tcl $(PROD_CONSTRAINTS)
+	@mkdir -p $(PROD_LOGS) $(PROD_DIR)/reports $(PROD_DIR)/pass1/logs $(PROD_DIR)/pass1/reports
+	rm -f $@ $(PROD_DIR)/8_eco_repaired.odb $(PROD_LOGS)/8_prod_eco*.log $(PROD_DIR)/pass1/8_final.odb
+	pass=1; base=$(PROD_BASE_DB); \
+	for scale in $(PROD_WIRE_SCALES); do \
+	  dir=$(PROD_DIR); [ $$pass -lt $(words $(PROD_WIRE_SCALES)) ] && dir=$(PROD_DIR)/pass$$pass; \
+	  attempt=0; \
+	  until log=$$dir/logs/8_prod_eco_$$attempt.log; \
+	      THREADS=$(BACKEND_THREADS) BUILD_DIR=$$dir BASE_DB=$$base PROD_WIRE_SCALE=$$scale \
+	      SDC_FUNC=$(PROD_SDC_FUNC) SDC_SHIFT=$(PROD_SDC_SHIFT) ROUTE_ATTEMPT=$$attempt ROUTE_LOG=$$log \
+	      /usr/bin/time -f '%e s' -o $$log.time $(OPENROAD) flow/prod_eco.tcl > $$log 2>&1; do \
+	    if ! grep -q 'FLW-0093' $$log || [ $$attempt -ge 3 ]; then tail -20 $$log; rm -f $@; exit 1; fi; \
+	    attempt=$$((attempt + 1)); \
+	  done; \
+	  base=$$dir/8_final.odb; pass=$$((pass + 1)); \
 	done
 
 $(PROD_DIR)/8_final.def $(PROD_DIR)/8_final.v $(PROD_DIR)/8_final.spef $(PROD_DIR)/reports/eco_touched.txt: $(PROD_DIR)/8_final.odb

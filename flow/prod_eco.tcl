@@ -2,6 +2,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] backend_common.tcl]
 source [file join [file dirname [info script]] extraction.tcl]
+source [file join [file dirname [info script]] prod_common.tcl]
 set base_db [expr {[info exists ::env(BASE_DB)] ? $::env(BASE_DB) : "build/cic/8_final.odb"}]
 set base_spef [expr {[info exists ::env(BASE_SPEF)] ? $::env(BASE_SPEF) : "[file rootname $base_db].spef"}]
 # A later attempt (ROUTE_ATTEMPT above 0) routes the repaired database that
@@ -56,7 +57,12 @@ if {!$attempt} {
   report_eco_timing eco_before
   report_hold_buffers eco_before
   set masters [instance_masters]
+  set places [instance_places]
   set pins_before [net_pin_places]
+  lassign [worst_clock_pin_slew] base_clock_slew base_clock_pin
+  set file [open $reports/eco_before_clock_slew.txt w]
+  puts $file [format "%.1f %s" $base_clock_slew $base_clock_pin]
+  close $file
 
   # The clock tree, the macros and the flops keep their masters and places
   # Flop masters are barred from the resizer, and any other kept cell that
@@ -82,10 +88,6 @@ if {!$attempt} {
     }
   }
   set kept [lsort -unique $kept]
-  set kept_places {}
-  foreach inst $kept {
-    dict set kept_places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
-  }
   set clock_nets {}
   foreach net [$block getNets] {
     if {[$net getSigType] eq "CLOCK"} {
@@ -95,26 +97,83 @@ if {!$attempt} {
   }
   utl::info FLW 121 "[llength $kept] clock-tree cells, macros and flops kept, [llength $clock_nets] clock nets untouchable"
 
-  # Slew, then setup should the buffers cost any, then hold
-  # Nets that the resizer changes take placement estimates, the others keep
-  # their extracted parasitics. Buffers are neither removed nor cloned, so
-  # every base cell stays.
-  est::set_parasitics_src placement
-  global_route -start_incremental
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-  repair_timing -setup -setup_margin 0 -max_passes $::env(SETUP_PASSES) \
-    -skip_buffer_removal -skip_gate_cloning
-  repair_timing -hold -hold_margin $::env(PROD_HOLD_MARGIN_PS) -skip_buffer_removal -skip_gate_cloning
-  set restored 0
-  foreach inst $kept {
-    set base [dict get $masters [$inst getName]]
-    if {[[$inst getMaster] getName] ne $base} {
-      $inst swapMaster [[ord::get_db] findMaster $base]
-      incr restored
+  # Threshold swaps in place, then slew, setup should the buffers cost any,
+  # and hold, in rounds
+  # Buffers are neither removed nor cloned, so every base cell stays. A
+  # resized base cell keeps its place, and where its new master does not
+  # fit there it takes one that does and stays out of the next round, whose
+  # buffers then serve.
+  set families [in_place_masters]
+  set swapped [swap_slew_drivers slow $::env(ECO_SLEW_MARGIN) $kept $families]
+  utl::info FLW 133 "$swapped drivers of nets over the slew target took the fastest threshold in place"
+  report_eco_timing eco_swapped
+
+  # Slew repair takes only the nets over the target on extracted parasitics
+  # and the nets that it makes, and the others are untouchable while it
+  # runs. The resizer estimates every net from its placement, which read
+  # 643 slew misses where extraction had 198 pins, and buffered nets that
+  # met the limit. Its source for changed nets alone (detailed_routing)
+  # needs global routes of every net, and those of a routed database are
+  # incomplete (RSZ-0074). A pass after the first scales the wire estimate
+  # by PROD_WIRE_SCALE, since the nets still over the target there are
+  # routed several times longer than their pins' spread.
+  # Nets to ports stay as well. The output ports stand 0.192 um apart on
+  # the south edge, and a port net routed again there went the long way
+  # round (cim_data[112] from 21 to 95 um, 166 ps).
+  set repairable [slew_violating_nets slow $::env(ECO_SLEW_MARGIN)]
+  set guarded {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]
+        && (![dict exists $repairable [$net getName]] || [llength [$net getBTerms]])} {
+      lappend guarded $net
     }
   }
-  if {$restored} {
-    utl::warn FLW 126 "$restored clock-tree cells or flops resized by the repair took their base masters back"
+  utl::info FLW 134 "[dict size $repairable] nets over the slew target, [llength $guarded] untouchable in slew repair"
+  est::set_parasitics_src placement
+  set scale $::env(PROD_WIRE_SCALE)
+  set held {}
+  for {set round 1} {$round <= $::env(PROD_REPAIR_ROUNDS)} {incr round} {
+    foreach net $guarded {
+      $net setDoNotTouch 1
+    }
+    if {$scale != 1} {
+      set_wire_rc -signal -resistance [expr {$scale * 3.5e-2}] -capacitance [expr {$scale * 2.0e-1}]
+    }
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    if {$scale != 1} {
+      set_flow_parasitics
+    }
+    foreach net $guarded {
+      $net setDoNotTouch 0
+    }
+    repair_timing -setup -setup_margin 0 -max_passes $::env(SETUP_PASSES) \
+      -skip_buffer_removal -skip_gate_cloning
+    repair_timing -hold -hold_margin $::env(PROD_HOLD_MARGIN_PS) -skip_buffer_removal -skip_gate_cloning
+    set restored 0
+    foreach inst $kept {
+      set base [dict get $masters [$inst getName]]
+      if {[[$inst getMaster] getName] ne $base} {
+        $inst swapMaster [[ord::get_db] findMaster $base]
+        incr restored
+      }
+    }
+    if {$restored} {
+      utl::warn FLW 126 "round $round: $restored clock-tree cells or flops resized by the repair took their base masters back"
+    }
+    set missed [fit_resized_cells $masters $families]
+    utl::info FLW 128 "round $round: [llength $missed] resized base cells took a master that fits in place"
+    foreach row $missed {
+      lassign $row inst wanted chosen
+      utl::info FLW 129 "round $round: [$inst getName] $wanted does not fit, $chosen"
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+    if {![llength $missed]} {
+      break
+    }
+  }
+  foreach inst $held {
+    $inst setDoNotTouch 0
   }
   report_eco_timing eco_repaired
 
@@ -150,20 +209,26 @@ if {!$attempt} {
   utl::info FLW 122 [format "%d instances touched (%.2f%% of the base), %d resized, %d removed" \
     [llength $touched] $share $resized $removed]
 
-  # Only new and resized cells move, and only the nets whose pins changed or
-  # moved lose their wires
-  legalize_changed_cells $masters
-  foreach inst $kept {
-    if {[list [$inst getLocation] [$inst getOrient]] ne [dict get $kept_places [$inst getName]]} {
-      utl::error FLW 125 "[$inst getName] was moved"
-    }
-  }
+  # Only the added cells move, and only the nets whose pins changed or moved,
+  # or whose base cells took another footprint, lose their wires
+  legalize_added_cells $places
   foreach net $clock_nets {
     $net setDoNotTouch 0
   }
-  set changed [clear_changed_wires $pins_before]
+  set changed [clear_eco_wires $pins_before $masters]
   utl::info FLW 123 "[llength $changed] nets to route again"
-  global_route -end_incremental -resistance_aware -congestion_report_file $reports/eco_congestion.rpt
+
+  # Global routes of the cleared nets alone, against the wires of the rest
+  # Routed incrementally against the base's guides, which claim whole gcells
+  # on several layers, 278 of 972 nets took guides over twice their spread
+  # along the south edge's output ports and in the message queue (cim_data
+  # ports from 17 to 97 um). A global route in this session counts the
+  # wires that stay instead: 50 such nets, with the ECO's lower adjustments.
+  foreach {layer adjustment} $::env(PROD_GRT_LAYER_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -resistance_aware -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+  report_guide_detours $reports/eco_guides.txt $changed
   write_db $repaired_db
 }
 
@@ -181,3 +246,18 @@ report_eco_timing eco_after
 report_hold_buffers eco_after
 report_hold_histogram $reports/eco_after_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_after_electrical.txt
+
+# Clock pins against the base
+# The clock wires stay, but new wires beside them add coupling: the clock
+# net of u_desc_pipe.g_stage[6] took 2.4 fF more from detoured ECO nets,
+# and its far register 2.2 ps more slew.
+set file [open $reports/eco_before_clock_slew.txt]
+lassign [gets $file] base_clock_slew base_clock_pin
+close $file
+lassign [worst_clock_pin_slew] clock_slew clock_pin
+set file [open $reports/eco_after_clock_slew.txt w]
+puts $file [format "base %.1f ps at %s\nECO  %.1f ps at %s" $base_clock_slew $base_clock_pin $clock_slew $clock_pin]
+close $file
+if {$clock_slew > $base_clock_slew} {
+  utl::warn FLW 135 [format "clock pin slew %.1f ps at %s, over the base's %.1f ps" $clock_slew $clock_pin $base_clock_slew]
+}
