@@ -33,6 +33,9 @@ export GRT_LAYER_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.1 M5 0.2 M6 0.1 M7 0.2
 # over 15 minutes at 20% without ending on this design, so the router stops
 # after round 9.
 export ROUTE_ITERATIONS := 9
+# Past this many markers after routing the changed nets, the clean-up
+# routes every signal net again
+export ROUTE_CLEAN_MARKERS := 100
 
 # Stream
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
