@@ -203,8 +203,7 @@ proc detailed_route_or_clear {drc_report maze_log log retry_db {halo 2.0}} {
 # Markers, antennas and open nets after detailed routing
 # Markers left here are for sign-off's routing check to judge, so the run
 # goes on to the final views and the whole sign-off.
-# Markers in a detailed router's report
-proc route_markers {drc_report} {
+proc check_routed_design {drc_report antenna_report} {
   set markers 0
   set channel [open $drc_report]
   while {[gets $channel line] >= 0} {
@@ -213,11 +212,6 @@ proc route_markers {drc_report} {
     }
   }
   close $channel
-  return $markers
-}
-
-proc check_routed_design {drc_report antenna_report} {
-  set markers [route_markers $drc_report]
   utl::info FLW 81 "$markers routing violations"
   check_antennas -report_file $antenna_report
   if {![design_is_routed]} {

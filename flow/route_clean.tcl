@@ -6,6 +6,18 @@ source [file join [file dirname [info script]] extraction.tcl]
 read_db $build/7_2_routed.odb
 set block [ord::get_db_block]
 
+proc route_markers {drc_report} {
+  set markers 0
+  set channel [open $drc_report]
+  while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $channel
+  return $markers
+}
+
 # Routing only the changed nets left 37 markers after the router's ninth
 # round on run H's database, and a second route in a new session cleared
 # them in 19 minutes without moving the timing (runs/route_repair.rst). In
