@@ -340,3 +340,83 @@ the die's 294 windows each).
 
 The grid adds 162 stacks and 108,650 V8 cuts. Run J is the first full build
 with it.
+
+Production ECO: frozen placement, detours and the clock pin
+-----------------------------------------------------------
+
+Run I's production ECO failed ``frozen`` (55 resized base cells legalized
+away from their sites) and ``clocks`` (one register clock pin at 60.4 ps at
+TT), and left 157 pins over 90 ps at SS. The ECO stage was reworked on run
+I's databases at 4 threads, each trial judged by the flow's reports and,
+for trial A, by sign-off (``--only frozen,electrical,timing,clocks``).
+
+Three causes were found:
+
+- Legalization let resized cells move. A resized base cell now keeps its
+  origin where the new master fits in its row; elsewhere it takes the
+  widest master of its family that fits there (the fastest threshold
+  first, often the base's size in SLVT) or its base master, and stays out
+  of the next repair round, whose buffers serve instead. Every base cell is
+  then locked, only added cells are legalized, and the stage stops if a
+  base cell moved.
+- The nets routed again took detours. The incremental global route ran
+  against the base's stored guides, which claim whole gcells on several
+  layers, so 278 of 972 rerouted nets got guides over twice their pins'
+  spread (2.9% of the base's nets), most along the south edge's output
+  ports and in the message queue; ``cim_data[118]`` went from 17 to 97 um
+  (4.2 to 19.4 fF of wire, 94 to 187 ps). A plain ``global_route`` in the
+  ECO's session, which counts the wires that stay, detoured 46 nets.
+- The repair buffered nets that met the limit. On placement estimates it
+  read 643 slew misses where extraction had 198 pins, and put a buffer on
+  the scan_en net to the message queue's clock gates (79 ps in the base),
+  whose reroute then read 199 ps. Slew repair now takes only the nets over
+  the target on the extracted parasitics, and it leaves port nets alone.
+  The clock pin at 60.4 ps had the same cause: its leaf net's wires were
+  unchanged, but detoured ECO nets beside it added 2.4 fF of coupling.
+
+.. list-table:: Production ECO on run I's databases
+   :header-rows: 1
+
+   * - figure
+     - run I
+     - trial A (one pass)
+     - trial C (two passes)
+   * - instances touched
+     - 1,006 (1.33%)
+     - 923 (1.22%): 608 added, 315 resized
+     - about 1,080 (1.43%)
+   * - base cells moved
+     - 55
+     - 0 (sign-off)
+     - 0 (flow)
+   * - pins over 90 / 120 ps at SS
+     - 157 / 57 (worst 218 ps)
+     - 82 / 13 (worst 165 ps)
+     - 8 / 1 (worst 162 ps)
+   * - pins over 90 ps at TT / FF
+     - 52 / 29
+     - 30 / 17 (sign-off)
+     - not run / 2
+   * - setup at SS / hold at FF
+     - +13.8 / +0.8 ps
+     - +13.4 / +2.0 ps
+     - -29.4 / +1.9 ps
+   * - worst clock pin slew
+     - 60.4 ps at TT
+     - clean in sign-off (64.9 ps at SS, base 65.0)
+     - 64.2 ps at SS
+   * - router markers
+     - 0
+     - 0
+     - 93
+
+Of trial A's 315 resized cells, 295 changed only their threshold, which
+keeps their pins and wires. Trial A hit DRT-1231 once, on the pin that run
+I's ECO had met (``u_msg_queue.cim_data[5]$_DFF_P_/SE``), and the retry
+routed clean. Trial C, a second pass on trial A's extracted database with
+the wire estimate scaled by 3, missed setup on one output path by 29.4 ps
+and left 93 markers, so one pass is the default (``PROD_WIRE_SCALES``). Trial
+A's remaining misses are mostly new buffer nets in the crowded message
+queue, routed 3 to 6 times their pins' spread, base scan nets between flops
+there, and ``cim_data[110]``. Trial A's figures are from the working scripts
+before the port-net guard was added, which changed no port net in it.
