@@ -338,8 +338,9 @@ the die's 294 windows each).
      - 1.29% (gradient store)
      - 1.96% (sketch bank)
 
-The grid adds 162 stacks and 108,650 V8 cuts. Run J is the first full build
-with it.
+The grid adds 162 stacks and 108,650 V8 cuts. Run J (below) is the first
+full build with it, and its sign-off measured the same drop: 1.29% on VDD
+at the gradient store and 1.96% on VSS at a sketch bank.
 
 Production ECO: frozen placement, detours and the clock pin
 -----------------------------------------------------------
@@ -420,3 +421,71 @@ A's remaining misses are mostly new buffer nets in the crowded message
 queue, routed 3 to 6 times their pins' spread, base scan nets between flops
 there, and ``cim_data[110]``. Trial A's figures are from the working scripts
 before the port-net guard was added, which changed no port net in it.
+
+Run J
+-----
+
+Run J is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit
+``03c7f7e`` with an empty ``build/``, at 8 threads: the first full build
+with the macro stacks and V8 arrays and with the repair stage that routes
+only the changed nets. Two earlier starts, at ``465753c`` and ``ec18a55``,
+were stopped before detailed routing, the first to take the new grid and
+the second when drc on run I's database found the M9 markers above.
+
+Up to the first detailed route it went as run I: setup at the clock tree
++3.0 ps and hold +3.9 ps (the same), 0 router markers after the first
+route. The second slew repair at global route left one endpoint at
+-31.6 ps (run I +4.8 ps), which the repair on extracted parasitics took back
+to +8.8 ps. That repair found 231 slew violations, added 256 buffers and
+295 hold buffers and left 1,103 nets to route. The router stopped on
+DRT-1231, the retry cleared 208 nets around the pin, and its ninth round
+ended with 539 markers (6,932 after its first), every one of them in two
+10 um windows on the south edge: x = 90 to 100 um and 140 to 150 um, y = 0
+to 10 um, in the message queue by the output ports::
+
+    213 Short   186 Lef58EolKeepOut   57 Metal Spacing   42 Lef58SpacingEndOfLine
+     34 Lef58CutSpacingTable   7 Cut Short
+
+The second route in its own session took them to 465 in five rounds and was
+stopped as not converging. The clean-up then became a full reroute past 100
+markers (commits ``36578b6`` and ``2c69455``); the clone was brought to
+``2c69455`` and make went on from the clean-up, since no input of an earlier
+stage changed in content (the one file whose date had moved,
+``flow/backend_common.tcl``, was set back after its content was checked
+equal). The full reroute went from 19,925 markers after its first round to
+332 after its ninth, in 45 minutes (run I's was clean after 23), all in the
+same two windows. A third route in a new session on a copy went to 305 in
+three rounds and was stopped.
+
+Those windows hold 626 and 610 cells in run I and 638 and 615 in run J, at
+72% of their area, half of them buffers (output buffers and hold buffers),
+against 55% over the core. Run I's full reroute finished them and run J's
+did not, so the region stands at the limit of what the router can finish,
+and small differences in the repair decide it. The fix belongs in placement
+(less cell area in the message queue's output region by the south edge),
+not in another routing mode; it was not tried in this run.
+
+.. list-table:: Run J against run I (flow's reports unless named)
+   :header-rows: 1
+
+   * - figure
+     - run I
+     - run J
+   * - setup at SS / hold at FF, final
+     - +12.9 / +5.7 ps (sign-off)
+     - +10.6 / +5.3 ps
+   * - flow slew violations at 120 ps, final
+     - 0 (7 pins in sign-off)
+     - 0
+   * - router markers, final
+     - 0
+     - 332
+   * - static drop, VDD / VSS (sign-off)
+     - 3.00% / 3.36%
+     - 1.29% / 1.96%
+   * - hold buffers
+     - 5,644 (4.06%)
+     - 5,680 (4.08%)
+   * - stage times: route, repair, clean-up
+     - 2,323 s, 1,926 s (full reroute), -
+     - 1,828 s, 552 + 2,359 s, 2,857 s (full reroute)
