@@ -182,3 +182,35 @@ record check compares every later run with it.
      - 0
      - router 0; deck 0 outside stock rules
      - 70,696 cells, 54.8%; IR drop 3.36%; 115.8 mW; ECO 1.33% touched
+   * - macro stacks and V8 arrays on run I's routed database, shapes added by script (closure)
+     - sign-off ir, drc
+     - -
+     - -
+     - -
+     - -
+     - deck 0 outside stock rules (three window draws)
+     - IR drop 1.29% VDD, 1.96% VSS (was 3.00%, 3.36%)
+   * - production ECO trial A on run I's databases, one pass (closure)
+     - sign-off frozen, electrical, timing, clocks
+     - +13.4 (sign-off)
+     - 0
+     - +2.0 at FF, 10 ps uncertainty (sign-off)
+     - 0
+     - router 0
+     - 1.22% touched, 0 base cells moved; 82/30/17 pins over 90 ps at SS/TT/FF
+   * - production ECO trial C, second pass on trial A (closure)
+     - detailed route
+     - -29.4 (flow)
+     - -29.4
+     - +1.9 at FF (flow)
+     - 0
+     - router 93
+     - 8/2 pins over 90 ps at SS/FF
+   * - full build at 03c7f7e, clean-up by full reroute from 2c69455 (closure, J)
+     - GDS, sign-off
+     - +10.6 (flow)
+     - 0
+     - +5.3 at FF (flow)
+     - 0
+     - router 332 at the south edge
+     - 5,680 hold buffers (4.08%); IR drop 1.29%/1.96% (sign-off)
