@@ -459,10 +459,14 @@ three rounds and was stopped.
 
 Those windows hold 626 and 610 cells in run I and 638 and 615 in run J, at
 72% of their area, half of them buffers (output buffers and hold buffers),
-against 55% over the core. Run I's full reroute finished them and run J's
+against 55% over the core. At x = 90 to 100 um run J has 198 wire buffers
+of repair_design, 61 output buffers, 32 hold buffers, 18 slew buffers, 51
+flops and 278 logic cells (run I: 195, 62, 22, 17, 51 and 279), and the
+other window is alike. Run I's full reroute finished them and run J's
 did not, so the region stands at the limit of what the router can finish,
-and small differences in the repair decide it. The fix belongs in placement
-(less cell area in the message queue's output region by the south edge),
+and small differences in the repair decide it. The fix belongs in placement and
+repair (less cell area in the message queue's output region by the south
+edge, where the wire buffers of the long nets to the output ports crowd),
 not in another routing mode; it was not tried in this run.
 
 .. list-table:: Run J against run I (flow's reports unless named)
