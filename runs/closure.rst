@@ -466,7 +466,8 @@ other window is alike. Run I's full reroute finished them and run J's
 did not, so the region stands at the limit of what the router can finish,
 and small differences in the repair decide it. The fix belongs in placement and
 repair (less cell area in the message queue's output region by the south
-edge, where the wire buffers of the long nets to the output ports crowd),
+edge, where wire buffers crowd; their loads there are mostly the message
+queue's flops and logic, few output buffers),
 not in another routing mode; it was not tried in this run.
 
 .. list-table:: Run J against run I (flow's reports unless named)
