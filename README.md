@@ -44,18 +44,18 @@ and the read-back of both revisions' views.
 | --- | --- | --- | --- |
 | core clock 941 ps at SS, OCV 5%, setup uncertainty 28 ps | +12.9 ps at SS, output budgets included; met at TT and FF | +13.8 ps at SS | sign-off `slack` |
 | hold at FF (uncertainty 5 ps base, 10 ps production) | +5.7 ps at FF, both modes | +0.8 ps at FF, both modes | sign-off `slack` |
-| maximum transition (120 ps base, 90 ps production) | 7 pins over at SS (worst 133 ps), none at TT or FF | 157 pins over at SS, 52 at TT, 29 at FF | sign-off `electrical` |
-| static IR drop 3% per rail | VDD 3.00% (met), VSS 3.36%, both at the gradient store; other macros under 2.4%, cells under 1.4% | the same | sign-off `ir` |
+| maximum transition (120 ps base, 90 ps production) | 7 pins over at SS (worst 133 ps), none at TT or FF; run J: none | 157 pins over at SS, 52 at TT, 29 at FF; run J: 73, 41, 24 | sign-off `electrical` |
+| static IR drop 3% per rail | VDD 3.00% (met), VSS 3.36%, both at the gradient store; other macros under 2.4%, cells under 1.4%. Run J, with the macro stacks and V8 arrays: VDD 1.29%, VSS 1.96% (met) | the base's grid | sign-off `ir` |
 | power of the sustained workload | 115.8 mW at TT (68.4 mW in the macros), from 143.4 mW in run G | 115.9 mW | sign-off `power` |
 | throughput at least 981 per 1,000 cycles, latency 8 cycles | 984, 8 | the same RTL | sign-off `bench` |
 | about 50,000 cells | 45,939 logic cells (48,099 with buffers) at synthesis; 70,696 placed | 71,600 placed | sign-off `size`, `placement` |
 | rectangle 1.6:1, 53% utilization | core 207.36 x 129.60 um (frozen), 54.8% | 55.1% | sign-off `placement`, own floorplan check |
-| clean layout, M1 to M7 signal | no router marker; DRC clean outside the stock rules; LVS pass | the same | sign-off `routing`, `drc`, `lvs` |
+| clean layout, M1 to M7 signal | no router marker; DRC clean outside the stock rules; LVS pass; run J: 332 router markers at the south edge, drc and lvs fail there | the same; run J: 102 markers | sign-off `routing`, `drc`, `lvs` |
 | macro clock lead 80 to 160 ps at SS, 40 ps at FF; tree slew 90 ps at SS | 110.3 to 130.8 ps at SS, 75.1 to 88.8 ps at FF; tree slew 71.5 ps at SS | tree unmoved | own clock check |
-| clock pin slew at TT 60 ps | 58.2 ps | 60.4 ps at one pin | sign-off `clocks` |
+| clock pin slew at TT 60 ps | 58.2 ps; run J: 61.2 ps at one leaf | 60.4 ps at one pin; run J: 61.1 ps at the base's worst leaf | sign-off `clocks` |
 | ECO: cells added or resized on at most 3% of instances | | 1,006 of 70,709 (904 added, 102 resized), 1.42% | own `eco_changes` |
 | ECO: hold buffers under 8% of cell area | 5,644 hold buffers, 4.06% | 4.80%: 5,659 hold buffers and every other buffer or delay cell that the ECO added (889) | own `eco_hold` |
-| ECO: clock tree, macros and flops unmoved | | 0 of 12,997 changed; but 55 resized logic cells moved, which sign-off's frozen placement refuses | own `eco_changes`, sign-off `frozen` |
+| ECO: clock tree, macros and flops unmoved | | 0 of 12,997 changed; but 55 resized logic cells moved, which sign-off's frozen placement refuses; run J: no base cell moved (sign-off `frozen` placement met) | own `eco_changes`, sign-off `frozen` |
 | ECO: logic equivalent to the base | | equivalent (scan_en = 0) | sign-off `equiv`, `frozen` |
 | coverage, mutants | 100% lines and branches; 28 of 30 mutants, 20 of 20 in control | the same | sign-off `coverage`, `mutants` |
 | gate-level simulation | synthesized and final netlists pass | final netlist passes | sign-off `gatesim` |
@@ -82,24 +82,40 @@ revisions with a read-back check, `make signoff` for both revisions, and CI
 (`make ci`; dry runs with an empty `HOME` at `42532fd` and at `1102b27`
 passed 8 of 8).
 
+Since run I, the grid has more cuts at the macros: an array of V8 cuts at
+every crossing of a macro's M8 strap with an M9 strap, and a stack every
+1.08 um along the gradient store's supply bars (`flow/macro_stacks.tcl`).
+The production ECO now keeps every base cell in place, repairs only nets
+over the target on extracted parasitics, and routes the cleared nets with a
+plain global route. Run J (`runs/closure.rst`) is a full `make signoff` of
+commit `03c7f7e` in a fresh clone, whose route clean-up went on from commit
+`2c69455` (no earlier stage's input changed in content). Both sign-offs
+ended in **SIGNOFF FAIL**. In the base, the drop (1.29% on VDD, 1.96% on
+VSS) and maximum transition (no pin over 120 ps) are met, setup and hold too,
+but 332 router markers were left in the message queue by the south edge, so
+routing, drc and lvs failed, and one clock leaf read 61.2 ps at TT. In the
+production revision no base cell moved and setup (+9.9 ps) and hold
+(+1.9 ps at 10 ps) were met in the flow. The verdicts also counted the rows of
+`signoff/pending` that run J had met, which are removed since.
+
 Open, each with its figure in `signoff/pending`:
-- static IR drop at the gradient store: 3.36% on VSS in run I, against 3%
-  (VDD at 3.00% is met); 55% of it lies in the single-cut stacks from its pin
-  bars to M9;
-- maximum transition: 7 pins over 120 ps at SS in the base, and 157 pins over
-  90 ps at SS (52 at TT, 29 at FF) in the production revision;
-- the production ECO moved 55 resized base cells (frozen placement) and
-  left one register clock pin at 60.4 ps at TT;
-- a full build with the repair stage that routes only the changed nets and
-  its marker clean-up (`flow/route_clean.tcl`), committed after run I
-  started: on run H's database it gave +26.9 ps of setup, +5.9 ps of hold
-  and 14 slew violations with no router marker.
+- routing at the current commit: run J left 332 router markers after the
+  full reroute (93 shorts), all in two 10 um windows of the message queue
+  by the south edge's output ports, where cells cover 72% of the area and a
+  third of them are wire buffers; run I routed the same density clean, so
+  the region is at the router's limit and needs less cell area there;
+  drc and lvs fail at the same places;
+- one clock leaf (`u_desc_pipe.g_stage[6]`) at 61.2 ps at TT in run J
+  (limit 60 ps; 58.2 ps in run I);
+- maximum transition in the production revision: 73 pins over 90 ps at SS,
+  41 at TT and 24 at FF in run J, nearly all in the same crowded region
+  (82, 30 and 17 on run I's databases, which have no markers).
 
 ## Release
 
 Release 1.0 is not made: it needs SIGNOFF PASS from both configurations and
-`signoff run --release` on each, and the items above are open. Its
-candidate's figures are run I's, from commit `42532fd`.
+`signoff run --release` on each, and the items above are open. The figures
+in the table are run I's, from commit `42532fd`, unless they name run J.
 
 ## Layout of the repository
 
