@@ -494,3 +494,48 @@ not in another routing mode; it was not tried in this run.
    * - stage times: route, repair, clean-up
      - 2,323 s, 1,926 s (full reroute), -
      - 1,828 s, 552 + 2,359 s, 2,857 s (full reroute)
+
+Run J's production ECO touched 882 of the base's instances (1.17%: 573
+added, 309 resized, none removed), and 8 resized cells took a master that
+fits in place in the first round. Its router stopped once on DRT-1231 and
+the retry ended with 102 markers, all in the base's crowded windows. The
+flow read setup +9.9 ps at SS and hold +1.9 ps at FF, and the worst clock
+pin at 67.7 ps at SS against the base's 67.8 ps.
+
+Both sign-offs ran with the pending list of run I, so rows that run J met
+(the drop, the base's slew, frozen placement) counted as failures::
+
+    SIGNOFF FAIL cic (not signed off): 21 passed; failed: routing, ir, drc, lvs, clocks, electrical
+    SIGNOFF FAIL cic_eco (not signed off): 21 passed; failed: frozen, routing, ir, drc, lvs; open: clocks, electrical
+
+.. list-table:: Run J's sign-off items that did not pass
+   :header-rows: 1
+
+   * - item
+     - base
+     - production
+   * - ir drop/VDD, drop/VSS
+     - 1.29%, 1.96% (met; pending row left over)
+     - the same (met; row left over)
+   * - electrical slew
+     - none over 120 ps (met; row left over)
+     - 73 / 41 / 24 pins over 90 ps at SS / TT / FF (worst 252 ps)
+   * - frozen placement
+     - -
+     - met (row left over)
+   * - routing shorts and rules
+     - 93 shorts, markers on M2 to M6 and V2 to V4
+     - 19 shorts
+   * - lvs shorts
+     - 41
+     - 17
+   * - drc rules
+     - M4.S.1, M4.S.2, M5.S.2, M6.AUX.3, M6.S.1, M6.S.2, V4.S.1-2-3
+     - the same rules
+   * - clocks slew at TT
+     - 61.2 ps at u_desc_pipe.g_stage[6].data[146] (3 pins over 60 ps)
+     - 61.1 ps at the same pin
+
+Every routing, drc and lvs marker lies in the two windows by the south
+edge. ``signoff/pending`` now lists what run J left open and drops the rows
+that it met.

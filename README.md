@@ -79,8 +79,8 @@ routing, repair on extracted parasitics, a timing ECO by flavour swaps,
 fill, GDS), the production ECO stage with its own sign-off
 configuration, `[frozen]` table and limit checks, the hand-off views of both
 revisions with a read-back check, `make signoff` for both revisions, and CI
-(`make ci`; dry runs with an empty `HOME` at `42532fd` and at `1102b27`
-passed 8 of 8).
+(`make ci`; dry runs with an empty `HOME` at `42532fd`, `1102b27` and
+`ff60f6f` passed 8 of 8).
 
 Since run I, the grid has more cuts at the macros: an array of V8 cuts at
 every crossing of a macro's M8 strap with an M9 strap, and a stack every
