@@ -593,7 +593,8 @@ pdngen would not build with more cuts where an M9 strap overhangs the
 macro's edge. Each crossing of a macro's M8 strap with an M9 strap of its
 net now gets an array of V8 cuts, and the gradient RAM's bars a stack every
 1.08 um to their M8 straps (``flow/macro_stacks.tcl``). On run I's database
-that brought the worst drop to 1.29% on VDD and 1.96% on VSS.
+that brought the worst drop to 1.29% on VDD and 1.96% on VSS, and run J,
+the first full build with it, measured the same in sign-off.
 
 Timing budgets
 --------------
