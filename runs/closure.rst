@@ -539,3 +539,15 @@ Both sign-offs ran with the pending list of run I, so rows that run J met
 Every routing, drc and lvs marker lies in the two windows by the south
 edge. ``signoff/pending`` now lists what run J left open and drops the rows
 that it met.
+
+Our own checks in run J passed except the clock check: scan shift on both
+final netlists, the four-state check, the gated macro clocks, the floorplan
+on both revisions, the ECO's changed cells (882 of 70,800, 1.25%) and fixed
+cells (0 of 12,997 changed), its buffer share (4.53%, under 8%), and the
+read-back of both revisions' views. The clock check passed the macro lead
+(111.2 to 131.2 ps at SS, 75.8 to 89.1 ps at FF) and the tree slew (71.5 ps
+at SS), and failed the clock pin slew at TT (61.2 ps at
+``u_desc_pipe.g_stage[6].data[146]``), the pin of sign-off's ``clocks``
+item. The make ended with::
+
+    signoff: 2 of 2 runs failed; own checks: 1 failed outside signoff/pending
