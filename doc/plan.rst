@@ -701,6 +701,37 @@ commit left it. The first full pass to GDS and the whole sign-off run
 change needs a reason from a report, a review finding or a failing test, and
 its commit names that reason.
 
+Mutants that no bench catches
+-----------------------------
+
+Sign-off's mutant draw (default seed) leaves two of its 30 mutants alive; all
+20 of the control draw are caught. Sign-off's equivalence analysis did not
+finish on either at this size, so both stand as survivors. What follows is
+read from the RTL, not proved, and is listed as a weakness of the bench:
+
+- Number 5: the test enable of the clock gate ``u_gate_s3`` of sketch row 0,
+  bank 0 inverted, so that in functional mode the cycle-3 registers of that
+  bank load in every cycle instead of only behind a valid op. Every reader of
+  those registers (the current word, the kept word, the early counter, the
+  chain) is qualified by ``s3_valid``, which is high only after an edge at
+  which the gate was open anyway. The mutant changes power and no output, and
+  the bench cannot see a clock that it does not sample. The macro ports'
+  gates have their own check (``make gating``); the register banks' gates
+  have none.
+- Number 29: the reset value of ``s5_engine_read`` in the flow table inverted.
+  Every register that the flag drives is reset, so it acts only in the first
+  cycle after a core reset, when it decides a retirement at the head of the
+  empty pending-write buffer. ``drained`` is 1 after a core reset, so that
+  decision is a commit, never a drop: no count changes, and entry 0 becomes a
+  visible, cleared entry that shows its way as empty. The table is then
+  written to zero by initialisation before ``desc_ready`` rises, so every way
+  is empty anyway, and the first insert reloads entry 0 as a live entry. No
+  output differs, from a start after any core reset.
+
+A test that caught either would have to observe a clock gate or a
+register's value inside the block, which the bench, also run on the gate
+netlists, does not do.
+
 Production ECO
 --------------
 

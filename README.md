@@ -106,6 +106,12 @@ Open: none of the specification's targets. Not yet done: one uninterrupted
 `make signoff` from a fresh clone at a single commit; run K was brought
 forward three times (see Release).
 
+Weakness of the bench: two of sign-off's 30 drawn mutants survive (a
+register bank's clock-gate test enable, and a pipeline flag's reset value
+in the flow table). Read from the RTL, neither changes an output; both
+stay listed, with the reasoning, in `doc/plan.rst` (Mutants that no bench
+catches).
+
 CI dry runs with an empty `HOME` passed 8 of 8 at `42532fd`, `1102b27`,
 `ff60f6f` and `9776a93`.
 
