@@ -340,10 +340,10 @@ see it.
      - Measured
    * - power in the workload, TT
      - about 50 mW, 22 mW of it in the macros
-     - 115.6 mW, 68.4 mW of it in the macros, with the macro clocks gated (run K; 143.4 mW in run G)
+     - 115.6 mW, 68.4 mW of it in the macros, with the macro clocks gated (run L; 143.4 mW in run G)
    * - static drop per rail
      - under 1.5%, against 3%
-     - 1.29% (VDD, at the gradient store) and 1.96% (VSS, at a sketch bank) (run K; 6.8% and 3.7% in run G)
+     - 1.29% (VDD, at the gradient store) and 1.96% (VSS, at a sketch bank) (run L; 6.8% and 3.7% in run G)
    * - leakage, TT
      -
      - 1.9 mW (runs G and K)
@@ -404,7 +404,7 @@ limits that it does not judge, on the two final databases:
    * - ``changed_cells``
      - instances added, resized (another master, flavour swaps included) or
        removed, against every base instance but fill and taps, the 13
-       macros included (69,382 in run K's final database)
+       macros included (69,429 in run L's final database)
      - at most 3%
    * - ``fixed_cells``
      - macros, flops and clock gates, and every cell that ``clk`` and

@@ -819,8 +819,11 @@ Sign-off::
      - 0
      - 0
 
-Release 1.0
-~~~~~~~~~~~
+Release bars on run K's build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 was first named on this build. Run L (below) replaces it, as the
+single uninterrupted build that the release asks for.
 
 On run K's build at ``4586c5f``, ``signoff run signoff/NAME.toml --release``
 for each configuration, each into a folder of its own::
@@ -832,3 +835,127 @@ The record check compared 20 figures with ``runs/signoff.csv``. The lock
 check had nothing to compare in the clone's folder. The build was brought
 forward three times from ``3e5e00b`` (above); no single uninterrupted
 ``make signoff`` at ``4586c5f`` was run.
+
+Run L
+-----
+
+Run L is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of
+``ea94325`` with an empty ``build/``, at 8 threads, from 00:58 to 04:01 UTC
+without a stop: synthesis to both GDS files, both sign-offs, every own check
+and the views of both revisions. ``ea94325`` differs from ``4586c5f`` only
+in records and documents, so run L is run K's flow built once, from the
+start.
+
+It did not repeat run K to the last digit. Placement already differed in
+the last place (HPWL after legalisation 538,713.8 against 538,713.7 um,
+24,506 against 24,507 mirrored cells); the first detailed route then read
+setup +8.1 ps and hold +1.5 ps at FF (run K +7.8 and +0.2), and the repair
+on extracted parasitics routed its 1,076 changed nets clean at the first
+attempt, where run K's first attempt had stopped on DRT-1231.
+
+.. list-table:: Run L against run K (flow's reports with extracted parasitics after routing)
+   :header-rows: 1
+
+   * - figure
+     - run K
+     - run L
+   * - setup / hold at FF after the tree
+     - +6.7 / +4.0 ps
+     - +6.7 / +4.0 ps
+   * - setup after the global-route repair
+     - +1.2 ps
+     - +1.2 ps
+   * - first detailed route
+     - 0 markers, setup +7.8 ps, hold +0.2 ps
+     - 0 markers, setup +8.1 ps, hold +1.5 ps
+   * - repair on extracted parasitics
+     - 97 slew violations; DRT-1231 once, 0 markers on the second attempt
+     - 110 slew violations, 193 buffers, 386 hold buffers; 1,076 nets
+       routed again, 0 markers at the first attempt
+   * - final setup / hold at FF (flow)
+     - +10.9 / +7.3 ps
+     - +11.2 / +7.4 ps
+   * - hold buffers
+     - 5,532 (4.01%)
+     - 5,551 (4.03%)
+   * - stage times: tree, global route, its repair, route, repair
+     - 350, 295, 586, 1,439, 573 + 737 s
+     - 397, 329, 626, 1,858, 1,047 s
+   * - production ECO: nets over target, touched (added / resized / removed)
+     - 318; 1,240 (1,065 / 175 / 0)
+     - 307; 1,193 (1,026 / 167 / 0)
+   * - production ECO's own reading after its route: setup at SS, hold at FF
+     - +12.3 / +2.3 ps
+     - +11.4 / +0.9 ps
+
+Sign-off (``signoff run ... --record``, from ``make signoff``)::
+
+    SIGNOFF PASS cic: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS cic_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+The base: setup +11.2 ps at SS (+212.0 ps at TT, +245.7 ps at FF), hold
++7.4 ps at FF, both modes; output budgets met (+110.9 ps at SS); worst slew
+92.1, 89.5 and 91.0 ps at SS, TT and FF, none over 120 ps; drop 1.29% on
+VDD (gradient store) and 1.96% on VSS (sketch bank of row 0); clock pin
+slew 35.4 ps at TT; no router marker, drc clean outside the stock rules,
+lvs pass; 115.6 mW on the sustained workload (68.4 mW in the macros);
+69,416 cells placed, 54.5%.
+
+The production revision: setup +11.4 ps at SS, hold +0.9 ps at FF with
+10 ps of uncertainty, both modes; worst slew 84.7, 76.0 and 76.7 ps at SS,
+TT and FF, none over 90 ps; drop as the base; 115.8 mW; 70,442 cells
+placed, 54.8%; equivalent to the base.
+
+.. list-table:: The production revision in run L, before and after the ECO
+   :header-rows: 1
+
+   * - figure
+     - base (ECO's reading)
+     - production (sign-off unless named)
+   * - pins over 90 ps at SS / FF
+     - 7 / 2 (worst 92.1 ps)
+     - 0 / 0 at SS, TT and FF (worst 84.7 ps)
+   * - hold at FF with 10 ps of uncertainty
+     - +2.4 ps, no violation
+     - +0.9 ps, no violation, both modes
+   * - setup at SS
+     - +11.2 ps
+     - +11.4 ps
+   * - instances added / resized / removed (own check)
+     -
+     - 1,026 / 167 / 0 of 69,429, 1.72% (limit 3%)
+   * - hold buffers and the ECO's other buffers (own check)
+     - 5,551 hold buffers, 4.03%
+     - 5,555 and 1,022, 4.88% (limit 8%)
+   * - clock tree, macros and flops changed (own check)
+     -
+     - 0 of 13,030
+
+Production hold is the thinnest margin of the release: +0.9 ps at FF on
+the path ``u_desc_pipe.g_stage[6].data[31]`` to ``g_stage[4].data[70]``
+(scan input), against +2.1 ps in run K.
+
+Our own checks all passed: scan shift on both final netlists, the
+four-state check, the gated macro clocks, the clock tree (macro lead 106.7
+to 126.4 ps at SS and 72.7 to 85.8 ps at FF, tree slew 72.4 ps at SS, clock
+pin slew 37.6 ps at TT at a macro write clock), the floorplan on both
+revisions, the ECO's changed cells (1.72%) and fixed cells (0 of 13,030),
+its buffer share (4.88%), and the read-back of both revisions' views
+(LEF and netlist in OpenROAD, each corner's Liberty with the functional
+SDC in OpenSTA; the output of least setup slack at 651.5, 476.4 and
+379.5 ps after the clock edge at SS, TT and FF in the base).
+
+Release 1.0
+~~~~~~~~~~~
+
+On run L's build at ``ea94325``, ``signoff run signoff/NAME.toml --release``
+for each configuration, each into a folder of its own, run while the own
+checks went on::
+
+    SIGNOFF PASS cic: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cic_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The record check compared the figures with the ``runs/signoff.csv`` that run
+L had written. The lock check has nothing to compare in a clone's folder;
+``signoff lock`` in the working checkout passed (0 of 2 locked files missing
+or changed).

@@ -246,11 +246,27 @@ record check compares every later run with it.
      - 0
      - router 0, drc and lvs clean
      - SIGNOFF PASS for both; ECO 1.79% touched, buffers 4.90%; production worst slew 85.0 ps
-   * - release 1.0: signoff --release on run K's build at 4586c5f (closure, K)
+   * - signoff --release on run K's build at 4586c5f, superseded by run L (closure, K)
      - release bars
      - +10.9 base, +12.3 production (sign-off)
      - 0
      - +7.3 / +2.1 at FF (sign-off)
+     - 0
+     - router 0
+     - SIGNOFF PASS for both with --release
+   * - one uninterrupted make signoff in a fresh clone at ea94325 (closure, L)
+     - GDS, both sign-offs, own checks, views
+     - +11.2 base, +11.4 production (sign-off)
+     - 0
+     - +7.4 / +0.9 at FF (sign-off)
+     - 0
+     - router 0, drc and lvs clean
+     - SIGNOFF PASS for both; 5,551 hold buffers (4.03%); ECO 1.72% touched, buffers 4.88%; production worst slew 84.7 ps
+   * - release 1.0: signoff --release on run L's build at ea94325 (closure, L)
+     - release bars
+     - +11.2 base, +11.4 production (sign-off)
+     - 0
+     - +7.4 / +0.9 at FF (sign-off)
      - 0
      - router 0
      - SIGNOFF PASS for both with --release

@@ -16,8 +16,9 @@ of maximum transition.
 
 ![routed layout](runs/closure.png)
 
-The base's final database of run K (207.36 x 129.60 um core), made by
-`make layout-picture PICTURE_DB=build/cic/8_final.odb PICTURE_PNG=runs/closure.png`:
+The base's final database of run L (207.36 x 129.60 um core), made by
+`make layout-picture PICTURE_DB=build/cic/8_final.odb PICTURE_PNG=runs/closure.png`
+on run L's build:
 macros dark grey, flops coloured by unit (sketch blue, gradient monitor
 green, table red, message queue orange, descriptor pipe purple,
 pass-through brown, registers pink), other logic light grey. The gradient
@@ -26,31 +27,28 @@ queue stands under its pins at the south edge.
 
 ## Targets and results
 
-Figures are from run K (`runs/closure.rst`): `make signoff
-SIGNOFF_ARGS=--record` in a fresh clone with an empty `build/`, started at
-commit `3e5e00b` and brought forward to `9776a93` and then to `4586c5f`,
-with make going on each time from the first stage whose input had changed
-in content (the global-route repair, then the clock tree, then the
-production ECO); no input of an earlier stage changed. Both sign-offs and
-every own check ran at `4586c5f`: the base ended in **SIGNOFF PASS** (27
-checks pass, the rest have nothing to judge) and the production revision in
-**SIGNOFF PASS** (28 pass). `signoff/pending` is gone.
+Figures are from run L (`runs/closure.rst`): one uninterrupted `make
+signoff SIGNOFF_ARGS=--record` in a fresh clone of commit `ea94325` with an
+empty `build/`, which built both revisions from RTL to GDS, ran both
+sign-offs, every own check and the views. The base ended in **SIGNOFF
+PASS** (27 checks pass, the rest have nothing to judge) and the production
+revision in **SIGNOFF PASS** (28 pass). `signoff/pending` is gone.
 
 | target (specification) | base revision | production revision | where |
 | --- | --- | --- | --- |
-| core clock 941 ps at SS, OCV 5%, setup uncertainty 28 ps | +10.9 ps at SS, output budgets included; +197.4 ps at TT, +245.2 ps at FF | +12.3 ps at SS | sign-off `slack` |
-| hold at FF (uncertainty 5 ps base, 10 ps production) | +7.3 ps at FF, both modes | +2.1 ps at FF, both modes | sign-off `slack` |
-| maximum transition (120 ps base, 90 ps production) | no pin over 120 ps; worst 97.6 ps at SS, 92.8 ps at TT, 93.3 ps at FF | no pin over 90 ps; worst 85.0 ps at SS, 77.0 ps at TT, 79.1 ps at FF | sign-off `electrical` |
+| core clock 941 ps at SS, OCV 5%, setup uncertainty 28 ps | +11.2 ps at SS, output budgets included; +212.0 ps at TT, +245.7 ps at FF | +11.4 ps at SS | sign-off `slack` |
+| hold at FF (uncertainty 5 ps base, 10 ps production) | +7.4 ps at FF, both modes | +0.9 ps at FF, both modes | sign-off `slack` |
+| maximum transition (120 ps base, 90 ps production) | no pin over 120 ps; worst 92.1 ps at SS, 89.5 ps at TT, 91.0 ps at FF | no pin over 90 ps; worst 84.7 ps at SS, 76.0 ps at TT, 76.7 ps at FF | sign-off `electrical` |
 | static IR drop 3% per rail | VDD 1.29% at the gradient store, VSS 1.96% at a sketch bank | the base's grid (1.96%) | sign-off `ir` |
 | power of the sustained workload | 115.6 mW at TT (68.4 mW in the macros) | 115.8 mW | sign-off `power` |
 | throughput at least 981 per 1,000 cycles, latency 8 cycles | 984, 8 | the same RTL | sign-off `bench` |
-| about 50,000 cells | 45,939 logic cells (48,099 with buffers) at synthesis; 69,369 placed | 70,434 placed | sign-off `size`, `placement` |
+| about 50,000 cells | 45,939 logic cells (48,099 with buffers) at synthesis; 69,416 placed | 70,442 placed | sign-off `size`, `placement` |
 | rectangle 1.6:1, 53% utilization | core 207.36 x 129.60 um (frozen), 54.5% | 54.8% | sign-off `placement`, own floorplan check |
 | clean layout, M1 to M7 signal | no router marker; DRC clean outside the stock rules; LVS pass | the same | sign-off `routing`, `drc`, `lvs` |
-| macro clock lead 80 to 160 ps at SS, 40 ps at FF; tree slew 90 ps at SS | 104.6 to 124.4 ps at SS, 71.0 to 84.2 ps at FF; tree slew 71.9 ps at SS | tree unmoved | own clock check |
-| clock pin slew at TT 60 ps | 37.4 ps (run J: 61.2 ps) | 37.4 ps | sign-off `clocks`, own clock check |
-| ECO: cells added or resized on at most 3% of instances | | 1,240 of 69,382 (1,065 added, 175 resized, none removed), 1.79% | own `eco_changes` |
-| ECO: hold buffers under 8% of cell area | 5,532 hold buffers, 4.01% | 4.90%: 5,535 hold buffers and the 1,062 other buffers and delay cells that the ECO added | own `eco_hold` |
+| macro clock lead 80 to 160 ps at SS, 40 ps at FF; tree slew 90 ps at SS | 106.7 to 126.4 ps at SS, 72.7 to 85.8 ps at FF; tree slew 72.4 ps at SS | tree unmoved | own clock check |
+| clock pin slew at TT 60 ps | 35.4 ps (own check 37.6 ps, at a macro write clock; run J: 61.2 ps) | 35.4 ps | sign-off `clocks`, own clock check |
+| ECO: cells added or resized on at most 3% of instances | | 1,193 of 69,429 (1,026 added, 167 resized, none removed), 1.72% | own `eco_changes` |
+| ECO: hold buffers under 8% of cell area | 5,551 hold buffers, 4.03% | 4.88%: 5,555 hold buffers and the 1,022 other buffers and delay cells that the ECO added | own `eco_hold` |
 | ECO: clock tree, macros and flops unmoved | | 0 of 13,030 changed; no base cell moved | own `eco_changes`, sign-off `frozen` |
 | ECO: logic equivalent to the base | | equivalent (scan_en = 0) | sign-off `equiv`, `frozen` |
 | coverage, mutants | 100% lines and branches; 28 of 30 mutants, 20 of 20 in control | the same | sign-off `coverage`, `mutants` |
@@ -97,14 +95,16 @@ The production ECO makes one pass with its wire estimate doubled
 clock-gate test-enable pins on one scan_en branch at up to 91.3 ps, a net
 that the placement estimate read at 39 ps against 91.6 ps extracted.
 
-Closed: both revisions are signed off in run K (SIGNOFF PASS for
-`signoff/cic.toml` and `signoff/cic_eco.toml` at `4586c5f`), with the drop,
-maximum transition, routing, drc, lvs and clock slew met, and every own
-check passing. `signoff/pending` is gone.
+Closed: both revisions are signed off in run L, one uninterrupted `make
+signoff` in a fresh clone at `ea94325` (SIGNOFF PASS for `signoff/cic.toml`
+and `signoff/cic_eco.toml`), with the drop, maximum transition, routing,
+drc, lvs and clock slew met, every own check passing and both revisions'
+views written and read back. `signoff/pending` is gone.
 
-Open: none of the specification's targets. Not yet done: one uninterrupted
-`make signoff` from a fresh clone at a single commit; run K was brought
-forward three times (see Release).
+Open: none of the specification's targets. The thinnest margin is the
+production revision's hold, +0.9 ps at FF with 10 ps of uncertainty. Run L
+did not repeat run K to the last digit: placement differed in the last
+place, and routing and the ECO followed (`runs/closure.rst`, Run L).
 
 Weakness of the bench: two of sign-off's 30 drawn mutants survive (a
 register bank's clock-gate test enable, and a pipeline flag's reset value
@@ -117,13 +117,14 @@ CI dry runs with an empty `HOME` passed 8 of 8 at `42532fd`, `1102b27`,
 
 ## Release
 
-Release 1.0 is run K's build at commit `4586c5f`: `signoff run
+Release 1.0 is run L's build at commit `ea94325`: `signoff run
 signoff/cic.toml --release` and `signoff run signoff/cic_eco.toml --release`
 on it both end in **SIGNOFF PASS** (28 and 29 checks pass, the record
-check against `runs/signoff.csv` among them). Every figure in the table
-comes from that build and commit. The build was brought forward from
-`3e5e00b` as described above; a single uninterrupted `make signoff` at
-`4586c5f` has not been run.
+check against the `runs/signoff.csv` that run L wrote among them). Every
+figure in the table comes from that build and commit; later commits change
+only records and documents. It replaces the release first named on run K's
+build at `4586c5f`, which was brought forward three times rather than built
+once.
 
 ## Layout of the repository
 
