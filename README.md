@@ -117,7 +117,7 @@ CI dry runs with an empty `HOME` passed 8 of 8 at `42532fd`, `1102b27`,
 
 ## Release
 
-Release 1.0 is run L's build at commit `ea94325`: `signoff run
+Release 1.0 is run L's build at commit `ea94325` (tag `v1.0`): `signoff run
 signoff/cic.toml --release` and `signoff run signoff/cic_eco.toml --release`
 on it both end in **SIGNOFF PASS** (28 and 29 checks pass, the record
 check against the `runs/signoff.csv` that run L wrote among them). Every
