@@ -113,7 +113,7 @@ stay listed, with the reasoning, in `doc/plan.rst` (Mutants that no bench
 catches).
 
 CI dry runs with an empty `HOME` passed 8 of 8 at `42532fd`, `1102b27`,
-`ff60f6f`, `9776a93` and `ea94325`.
+`ff60f6f`, `9776a93`, `ea94325` and `a81cf3b`.
 
 ## Release
 
