@@ -129,8 +129,52 @@ proc port_registers {} {
   return [dict keys $registers]
 }
 
+set port_names [port_registers]
+
+# Power recovery: flops one flavour slower where setup has room
+# SDFHx1 in RVT takes 2% less clock-pin energy than in LVT at TT and leaks a
+# tenth as much, and the flops are nearly all of the sequential group's
+# 13.7 mW. At SS the step adds about 25 ps of clock-to-output and 10 ps of
+# setup time, so a path between two stepped flops loses some 35 ps:
+# ECO_RECOVER_FLOP_SLACK_PS at the data, scan and output pins covers that,
+# read after the logic's steps. The slower clock-to-output also raises the
+# hold slack of the paths that they launch. Port registers keep their
+# flavour, since their budgets and hold buffers were set with it.
+set port_set {}
+foreach name $port_names {
+  dict set port_set $name 1
+}
+set flop_recover {}
+foreach cell [get_cells -quiet -filter "ref_name =~ SDFH*"] {
+  set inst [sta::sta_to_db_inst $cell]
+  set master [$inst getMaster]
+  if {[$inst isDoNotTouch] || [dict exists $port_set [$inst getName]]} {
+    continue
+  }
+  set slower [flavour_master $master 1]
+  if {$slower eq ""} {
+    continue
+  }
+  set room 1
+  foreach name {D SI QN} {
+    set pin [get_pins -of_objects $cell -filter "lib_pin_name == $name"]
+    if {[llength $pin] != 1 || [get_property $pin slack_max] < $::env(ECO_RECOVER_FLOP_SLACK_PS)} {
+      set room 0
+      break
+    }
+  }
+  if {$room} {
+    lappend flop_recover $inst $slower
+  }
+}
+foreach {inst slower} $flop_recover {
+  $inst swapMaster $slower
+}
+utl::info FLW 114 "[expr {[llength $flop_recover] / 2}] flops one flavour slower for power"
+report_stage_timing 7_3_eco_flops
+
 set port_clock_pins {}
-foreach name [port_registers] {
+foreach name $port_names {
   lappend port_clock_pins [get_pins -of_objects [get_cells $name] -filter "lib_pin_name == CLK"]
 }
 set limit [expr {$::env(PORT_SKEW_PS) * 1e-12}]
