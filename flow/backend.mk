@@ -18,6 +18,7 @@ export ECO_HOLD_MARGIN_PS := 5
 export ECO_OUTPUT_MARGIN_PS := 20
 export ECO_RECOVER_SLACK_PS := 150
 export ECO_RECOVER_SLEW_PS := 50
+export ECO_RECOVER_FLOP_SLACK_PS := 100
 # Sign-off's port skew bar is 5% of the period (47.05 ps), less a margin
 export PORT_SKEW_PS := 40
 # The global-route estimate read the slew at pins over the limit 16% under
@@ -27,13 +28,20 @@ export CAP_MARGIN := 10
 export SETUP_PASSES := 10
 export HOLD_MARGIN_PS := 8
 # The production ECO's slew repair keeps the extracted parasitics of the
-# nets that it leaves, so it needs less margin than the stages before.
+# nets that it leaves, so it needs less margin than the stages before. The
+# nets that it takes are those within ECO_SLEW_SELECT_MARGIN of the limit:
+# on a net that the ECO leaves, the flow's extraction and sign-off's agree
+# (run M's base, worst pin 98.5 and 98.45 ps at SS), and the routing of new
+# nets beside a flight raised it by 2.0 ps (run M, 86.2 to 88.2 ps). At the
+# repair's own 10%, run M's ECO took 304 nets and added 1,007 buffers.
 export ECO_SLEW_MARGIN := 10
+export ECO_SLEW_SELECT_MARGIN := 4
 # The production ECO's hold repair reads its own estimate before it routes.
-# Run L read +2.4 ps at FF there and +0.9 ps after the route, as sign-off
-# did (run K: +2.3 and +2.1 ps), so it aims 5 ps over the limit to keep
-# about 3 ps through its own routing.
-export PROD_HOLD_MARGIN_PS := 5
+# Run M read +5.0 ps at FF there, at a target of 5 ps, and +3.2 ps after the
+# route, as sign-off did, so a target of 3 ps keeps about 1 ps. The 5 ps
+# target took 854 hold buffers, since 710 endpoints stand between 8 and
+# 10 ps in the base, where the base's own hold repair leaves them.
+export PROD_HOLD_MARGIN_PS := 3
 
 # Decaps before detailed routing
 export DECAP_VT := R

@@ -104,7 +104,7 @@ if {!$attempt} {
   # fit there it takes one that does and stays out of the next round, whose
   # buffers then serve.
   set families [in_place_masters]
-  set swapped [swap_slew_drivers slow $::env(ECO_SLEW_MARGIN) $kept $families]
+  set swapped [swap_slew_drivers slow $::env(ECO_SLEW_SELECT_MARGIN) $kept $families]
   utl::info FLW 133 "$swapped drivers of nets over the slew target took the fastest threshold in place"
   report_eco_timing eco_swapped
 
@@ -120,7 +120,7 @@ if {!$attempt} {
   # Nets to ports stay as well. The output ports stand 0.192 um apart on
   # the south edge, and a port net routed again there went the long way
   # round (cim_data[112] from 21 to 95 um, 166 ps).
-  set repairable [slew_violating_nets slow $::env(ECO_SLEW_MARGIN)]
+  set repairable [slew_violating_nets slow $::env(ECO_SLEW_SELECT_MARGIN)]
   set guarded {}
   foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]
