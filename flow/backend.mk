@@ -19,6 +19,8 @@ export ECO_OUTPUT_MARGIN_PS := 20
 export ECO_RECOVER_SLACK_PS := 150
 export ECO_RECOVER_SLEW_PS := 50
 export ECO_RECOVER_FLOP_SLACK_PS := 100
+# 81 ps, the production ECO's repair target, over the step's 1.28
+export ECO_RECOVER_FLOP_SLEW_PS := 60
 # Sign-off's port skew bar is 5% of the period (47.05 ps), less a margin
 export PORT_SKEW_PS := 40
 # The global-route estimate read the slew at pins over the limit 16% under

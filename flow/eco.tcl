@@ -139,7 +139,12 @@ set port_names [port_registers]
 # ECO_RECOVER_FLOP_SLACK_PS at the data, scan and output pins covers that,
 # read after the logic's steps. The slower clock-to-output also raises the
 # hold slack of the paths that they launch. Port registers keep their
-# flavour, since their budgets and hold buffers were set with it.
+# flavour, since their budgets and hold buffers were set with it. The step
+# raises the slew on the flop's output net by up to 28% (run M), and a
+# flop cannot be resized in the production revision, so only flops whose
+# output net stays under ECO_RECOVER_FLOP_SLEW_PS are taken: without that
+# bound, 424 flop outputs on run M's database went over the production
+# ECO's slew selection, against 11.
 set port_set {}
 foreach name $port_names {
   dict set port_set $name 1
@@ -163,7 +168,14 @@ foreach cell [get_cells -quiet -filter "ref_name =~ SDFH*"] {
       break
     }
   }
-  if {$room} {
+  if {!$room} {
+    continue
+  }
+  set slew 0
+  foreach net_pin [get_pins -of_objects [get_nets -of_objects $pin]] {
+    set slew [expr {max($slew, [get_property $net_pin slew_max])}]
+  }
+  if {$slew <= $::env(ECO_RECOVER_FLOP_SLEW_PS)} {
     lappend flop_recover $inst $slower
   }
 }
