@@ -715,6 +715,19 @@ path allows. A slew violation
 that a faster driver cannot mend needs a larger cell or a buffer, which the
 ECO leaves to the repair before the reroute.
 
+The same ECO recovers power before it repairs. A logic cell whose output
+has more than 150 ps of setup slack at SS, on a net whose slew stays under
+50 ps, steps one flavour slower, since a step slows a cell by about a fifth
+and the margin must cover a path on which every cell takes it. Then every
+flop outside the ports with 100 ps or more at its data, scan and output
+pins, read after the logic's steps, goes from LVT to RVT. An RVT SDFHx1
+takes 1.276 uW at 1.0625 GHz and TT against 1.302 uW in LVT, nearly all of
+it clock-pin energy, and leaks a tenth as much. At SS it is 25 ps slower
+from clock to output and needs 10 ps more setup time, so a path between two
+stepped flops loses about 35 ps. The slower clock-to-output also adds hold
+slack to every path that such a flop launches. Port registers keep LVT,
+because their budgets and hold buffers were set with it.
+
 RTL freeze
 ----------
 
@@ -804,12 +817,13 @@ We prepare for it in the base:
   know of: in run M's production revision the worst pin at SS was a
   flight repeater's input, at 88.2 ps.
 - Hold margin. The endpoints whose base hold slack at FF lies between 0 and
-  5 ps fail at 10 ps of uncertainty. One HB1xp67 (16 ps at FF) mends any of
-  them, so each costs about one instance. We read the base's hold-slack
-  histogram and raise the base hold margin until that bin needs fewer than 2%
-  of the instances (about 1,000), which leaves 1% for slew repair. Repaired
-  endpoints pile up just above the repair target, so the margin will likely
-  end near 5 ps.
+  5 ps fail at 10 ps of uncertainty, and so do those under the ECO's own
+  target above that. Each costs about one hold buffer. The base's hold
+  repair leaves its endpoints just above its 8 ps target (710 of them
+  between 8 and 10 ps in run M), so the ECO's target decides how many it
+  takes: 854 hold buffers at 5 ps in run M. The flop recovery above moves
+  most of those endpoints up (177 under 10 ps on run M's database, against
+  848).
 - Hold buffers. 8% of about 7,300 um² is 584 um², about 10,000 HB1xp67 at
   0.058 um². The early macro clock branch keeps the macro inputs out of that
   budget, which leaves it to the short flop-to-flop paths, the pass-through and
@@ -821,9 +835,15 @@ configuration, which keeps the same limits and adds the production values.
 
 The ECO stage (``flow/prod_eco.tcl``, run by ``make prod``) reads the base's
 final database and its SPEF with the production constraints, removes the
-fill, and repairs slew (10% margin), setup and hold (5 ps over the 10 ps of
-uncertainty, because its estimate before its own route read 1.5 ps better
-than sign-off in run L) with the resizer. Flop masters are kept out of the resizer,
+fill, and repairs slew, setup and hold with the resizer. Slew repair takes
+only the nets within 4% of the limit on the extracted parasitics, since on
+a net that the ECO leaves the flow's extraction equals sign-off's (98.5 and
+98.45 ps at run M's worst pin) and the routing of new nets beside a flight
+raised it by 2.0 ps in run M. It repairs them to 10% under the limit. Hold
+is repaired to 3 ps over the 10 ps of uncertainty, because the estimate
+before the ECO's own route read 1.8 ps better than sign-off in run M (5.0
+against 3.2 ps). At 10% and 5 ps, run M's ECO took 304 nets and 848
+endpoints and touched 2,159 instances, over the 3% budget. Flop masters are kept out of the resizer,
 the clock nets are untouchable, and any clock-tree cell or flop that it
 resizes takes its base master back. Only new and resized cells are
 legalized, every other cell locked, and only the nets whose pins changed

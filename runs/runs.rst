@@ -326,3 +326,19 @@ record check compares every later run with it.
      - 0
      - not run
      - 28 steps; port skew 44.7 ps at SS, none of 1,743 port registers over; clock pin slew 40.2 ps at TT
+   * - production ECO at a 3 ps hold target and slew nets within 4% of the limit, on run M's base (power)
+     - production GDS database, sign-off timing only
+     - +7.8 (sign-off)
+     - 0
+     - +2.6 (sign-off, worst corner)
+     - 0
+     - router 0
+     - 444 instances touched (run M: 2,159); worst slew 87.2 ps at SS; logic 41.48 mW (own estimate with sign-off's activity, run M 41.79); port skew fails as in run M
+   * - non-port flops with 100 ps of setup room to RVT in the timing ECO, on run M's routed database (power)
+     - final database, flow timing
+     - +8.4 (flow)
+     - 0
+     - +5.1 at FF (flow)
+     - 0
+     - not run
+     - 9,069 flops stepped; logic 40.93 mW against 41.43 (own estimate with sign-off's activity); endpoints under 10 ps of hold at FF 177 against 848
