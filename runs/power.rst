@@ -263,7 +263,96 @@ What was done after run M, on its databases only:
   nothing failed under::
 
       port_skew/func/SS/clk: 0.044705 ns (at most 0.04705), u_desc_pipe.g_stage[1].data[132]$_DFF_P_/CLK at 0.2819, mean 0.3266; 0 of 1743 port registers over
-- Not done: the production revision's power and the ECO's instance budget
-  both come from the ECO's added cells. The hold target of 5 ps and the
-  flavour recovery's slew bound of 50 ps are the two settings to revisit,
-  and neither was tried again.
+
+The production revision's power and its instance budget
+-------------------------------------------------------
+
+Both misses came from the production ECO's added cells. We sorted run M's
+ECO by the name that the resizer gives each new cell and traced each one
+back to the base cell that drives it::
+
+    854 hold buffers    758 behind flops, 93 behind input ports
+    687 wire buffers    210 behind BUFx2, 174 on the pass-through flights, 157 behind flops
+    320 load buffers    167 behind BUFx2, 100 behind flops
+      2 rebuffers
+
+Neither figure came from the base's flavour recovery: none of the 527 nets
+within 10% of 90 ps in run M's base has a driver that the recovery had
+stepped. Two settings of the ECO itself decided them.
+
+- Hold. The base's own hold repair leaves its endpoints just above its
+  8 ps target, so at FF 710 endpoints stand between 8 and 10 ps
+  (``7_3_eco_hold.txt``). Every endpoint under 10 ps fails at 10 ps of
+  uncertainty plus the ECO's 5 ps target, and so the ECO took 848
+  endpoints. The target only has to cover what the ECO's own route loses,
+  which was 1.8 ps in run M (5.0 ps in its reading before the route, 3.2 ps
+  after it and in sign-off). The target is now 3 ps.
+- Slew. The ECO chose the nets within its repair margin of 10% (81 ps) and
+  repaired them with the wire estimate doubled, which put 3.3 buffers on
+  each of 304 nets. On a net that the ECO does not touch, the flow's
+  extraction equals sign-off's (98.5 and 98.45 ps at the base's worst pin,
+  ``wire15831/A``), and the worst move seen on such a net was 2.0 ps (the
+  flight ``pass_flight_west_438``, 86.2 to 88.2 ps, from new wires beside
+  it). So the ECO now chooses only the nets within 4% of the limit
+  (86.4 ps), and still repairs them to 10%.
+
+On run M's base, the ECO with both changes touched 444 instances (84
+resized, 360 added, against 2,159), read +7.8 ps of setup and +2.6 ps of
+hold in sign-off's timing checks (everything but the base's port skew
+passed), with the worst slew 87.2 ps at SS, and took 41.48 mW of logic by
+our estimate (``report_power`` with sign-off's activity on the final
+database and its SPEF, which gave 41.79 mW for run M's production revision,
+as sign-off did).
+
+That left the production revision 0.05 mW under its target, with the base
+at 41.43 mW, so the base needed more. The flops were the largest class
+untouched by the recovery (13.7 mW, 11,000 SDFHx1 in LVT). An SDFHx1 in
+RVT takes 1.276 uW at 1.0625 GHz and TT against 1.302 uW in LVT, and a
+tenth of its leakage. At SS it is 25 ps slower from clock to output and
+needs 10 ps more setup time (``report_checks`` on one flop of each flavour
+with 4 fF of load). The timing ECO now steps every flop outside the ports
+with 100 ps or more at D, SI and QN to RVT, after the logic's recovery. On
+run M's routed database that took 9,069 flops, cut the logic from 41.43 to
+40.93 mW, and setup went from +7.8 to +8.4 ps. Because the flops
+launch later, the endpoints under 10 ps of hold at FF fell from 848 to 177.
+
+The first production ECO on that base touched 1,980 instances, since the
+RVT flop drives its output net with 24% more slew (median, 28% at most),
+which put 424 flop outputs over 86.4 ps, against 11, and a flop may not be
+resized in the production revision. The recovery now takes only flops
+whose output stays under 60 ps (81 / 1.28). On run M's routed database:
+
+.. list-table:: Trials on run M's databases (flow timing unless named, power by our estimate)
+   :header-rows: 1
+
+   * - figure
+     - run M
+     - ECO changes on run M's base
+     - flop recovery, then the ECO
+   * - flops stepped to RVT
+     - 0
+     - 0
+     - 8,171
+   * - base setup at SS / hold at FF
+     - +7.9 / +6.5 ps
+     - the same
+     - +8.4 / +5.1 ps
+   * - base logic power
+     - 41.43 mW
+     - the same
+     - 40.98 mW
+   * - production ECO: instances touched, flow's count
+     - 2,159 (1,863 added)
+     - 444 (360 added)
+     - 419 (331 added)
+   * - production setup / hold after its route
+     - +14.3 / +3.2 ps
+     - +7.8 / +2.6 ps (sign-off)
+     - +8.3 / +2.8 ps
+   * - production logic power
+     - 41.79 mW
+     - 41.48 mW
+     - 41.04 mW
+
+The estimates use run M's activity, which the later builds share, since
+the RTL and the bench are the same.
