@@ -710,7 +710,7 @@ cell's size and pin shapes, so no cell moves and every wire stays: the
 drivers of pins over the slew limit take the fastest flavour, and cells
 along each failing setup or hold path step one flavour at a time, each swap
 kept only where it helps the path and hurts neither check elsewhere. A
-failing endpoint is raised to 5 ps of setup or 2 ps of hold slack where its
+failing endpoint is raised to 5 ps of setup or of hold slack where its
 path allows. A slew violation
 that a faster driver cannot mend needs a larger cell or a buffer, which the
 ECO leaves to the repair before the reroute.
@@ -839,7 +839,10 @@ fill, and repairs slew, setup and hold with the resizer. Slew repair takes
 only the nets within 4% of the limit on the extracted parasitics, since on
 a net that the ECO leaves the flow's extraction equals sign-off's (98.5 and
 98.45 ps at run M's worst pin) and the routing of new nets beside a flight
-raised it by 2.0 ps in run M. It repairs them to 10% under the limit. Hold
+raised it by 2.0 ps in run M. It repairs them to 10% under the limit. In
+run N the new wires of a buffered flight raised the flight beside it by
+5.3 ps, to 89.4 ps, so the 4% margin is thin, and 7% is the value to
+build next. Hold
 is repaired to 3 ps over the 10 ps of uncertainty, because the estimate
 before the ECO's own route read 1.8 ps better than sign-off in run M (5.0
 against 3.2 ps). At 10% and 5 ps, run M's ECO took 304 nets and 848

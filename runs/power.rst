@@ -106,8 +106,8 @@ What the figures show, and what was done about each:
   clock earlier would do their work, at the cost of the stage-2 hold, and
   was not tried.
 
-Release 1.1 build (run M)
--------------------------
+First release 1.1 build (run M)
+-------------------------------
 
 Run M is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of
 ``6429aa0`` with an empty ``build/``, at 8 threads, started at 10:20 UTC:
@@ -356,3 +356,162 @@ whose output stays under 60 ps (81 / 1.28). On run M's routed database:
 
 The estimates use run M's activity, which the later builds share, since
 the RTL and the bench are the same.
+
+Release 1.1 build (run N)
+-------------------------
+
+Run N is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of
+``d105c0a`` with an empty ``build/``, at 8 threads, from 15:26 to 17:34 UTC:
+synthesis to both GDS files, both sign-offs, every own check and the views
+of both revisions. It carries everything above: the clock ports' driver,
+the port registers' clock step, the flop recovery and the production ECO's
+two settings. Both sign-offs passed, and so did every own check::
+
+    cic: SIGNOFF PASS cic: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record (exit 0)
+    cic_eco: SIGNOFF PASS cic_eco: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record (exit 0)
+    signoff: 0 of 2 runs failed; own checks: 0 failed outside signoff/pending
+
+The release bars, run from the project's folder on run N's build (where
+the lock check compares the locked files, and the record check compares
+the build with run N's ``runs/signoff.csv``)::
+
+    SIGNOFF PASS cic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS cic_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The timing ECO's lines in the base::
+
+    [INFO FLW-0112] 20270 logic cells one flavour slower for power
+    [INFO FLW-0114] 8175 flops one flavour slower for power
+    [INFO FLW-0113] 30 flavour steps on the clock buffers of port registers far from the mean arrival
+    [INFO FLW-0063] 7_3_eco setup SS  WNS     13.9 ps  TNS        0.0 ps
+    [INFO FLW-0063] 7_3_eco hold FF   WNS      3.9 ps  TNS        0.0 ps
+
+and the production ECO's::
+
+    [INFO FLW-0133] 84 drivers of nets over the slew target took the fastest threshold in place
+    [INFO FLW-0134] 60 nets over the slew target, 66943 untouchable in slew repair
+    [INFO FLW-0122] 336 instances touched (0.45% of the base), 90 resized, 0 removed
+
+.. list-table:: Power on the sustained workload at TT, sign-off's power check (mW)
+   :header-rows: 1
+
+   * - group
+     - release 1.0 (run L)
+     - run M, base / production
+     - release 1.1 (run N), base
+     - release 1.1 (run N), production
+   * - macros (Liberty and 2 mW each)
+     - 68.38
+     - 68.38 / 68.38
+     - 68.38
+     - 68.38
+   * - clock network
+     - 10.11
+     - 7.85 / 7.85
+     - 7.82
+     - 7.82
+   * - sequential
+     - 13.68
+     - 13.69 / 13.68
+     - 13.30
+     - 13.30
+   * - combinational
+     - 23.44
+     - 19.89 / 20.27
+     - 19.89
+     - 19.96
+   * - logic (clock, sequential, combinational)
+     - 47.23 (production 47.37)
+     - 41.43 / 41.79
+     - 41.01 (-13.2%)
+     - 41.08 (-13.3% on 47.37)
+   * - total
+     - 115.61 (production 115.75)
+     - 109.81 / 110.20
+     - 109.39
+     - 109.46
+   * - leakage at TT / at SS, standard cells (own script at SS)
+     - 0.22 / 1.39
+     - 0.08 / 0.64, 0.09 / 0.68
+     - 0.06 / 0.46
+     - 0.06 / 0.47
+
+The flops lost 0.39 mW (13.69 to 13.30 mW): the gated ones from 6.64 to
+6.39 mW and the free-running ones from 7.05 to 6.91 mW
+(``make power-breakdown``). The production revision now adds 0.07 mW to
+the base, against 0.36 mW in run M, with 246 added cells against 1,863.
+
+.. list-table:: Run N against run M and run L (sign-off unless named)
+   :header-rows: 1
+
+   * - figure
+     - run L
+     - run M
+     - run N
+   * - base setup at SS / TT / FF
+     - +11.2 / +212.0 / +245.7 ps
+     - +7.9 / +180.1 / +231.6 ps
+     - +13.9 / +178.3 / +230.3 ps
+   * - base hold at FF, both modes
+     - +7.4 ps
+     - +6.5 ps
+     - +4.1 ps
+   * - production setup at SS / hold at FF
+     - +11.4 / +0.9 ps
+     - +14.3 / +3.2 ps
+     - +13.9 / +3.0 ps
+   * - port skew at SS (at most 47.05 ps)
+     - met
+     - 51.9 ps, 47 registers over
+     - 45.8 ps, none over
+   * - worst slew at SS, base / production
+     - 92.1 / 84.7 ps
+     - 98.5 / 88.2 ps
+     - 95.8 / 89.4 ps
+   * - cells placed (base), cell area
+     - 69,416, 10,051 um²
+     - 67,236, 9,670 um²
+     - 67,449, 9,684 um²
+   * - hold buffers (base, flow)
+     - 5,551 (4.03%)
+     - 7,035 (5.30%)
+     - 7,276 (5.48%)
+   * - production ECO: instances touched (own check)
+     - 1,193 of 69,429 (1.72%)
+     - 2,159 of 67,249 (3.21%)
+     - 336 of 67,462 (0.50%)
+   * - production ECO's buffer share (own check)
+     - 4.88%
+     - 6.81%
+     - 5.69%
+   * - decaps (flow)
+     -
+     - 2,979, 12.8 pF
+     - 2,997, 12.8 pF
+   * - router markers, drc, lvs
+     - 0, clean, pass
+     - 0, clean, pass
+     - 0, clean, pass
+
+The base's hold at FF fell from +6.5 to +4.1 ps, at the SI pin of a
+message output register fed from ``scan_in[10]``. That register is at a
+port, so the flop recovery leaves it alone, and run N is a different build
+from run M's, since the clock ports' driver changed the timing that every
+stage reads.
+
+The production revision's worst slew, 89.4 ps at the flight repeater input
+``pass_repeater_468/A``, is the thinnest margin of the release, and it
+shows that the ECO's slew selection margin is too small. The ECO did not
+choose that flight: it read 84.1 ps in the base, under 86.4 ps, and its
+driver, repeater and wire stayed as they were. The ECO did buffer the
+flight beside it (``pass_repeater_463/A``, 95.8 to 24.0 ps), and the new
+wires raised the untouched flight by 5.3 ps, where run M had shown 2.0 ps.
+The flow's extraction and sign-off's agree on both pins in both revisions
+(84.1 and 89.4 ps, 95.8 and 24.0 ps, read with each SPEF on the same
+database), so the move is real and not a difference of extraction. The
+release passes with 0.6 ps to spare. A selection margin of 7% (83.7 ps)
+would have taken this flight, and is the next change to make there; it was
+not built.
+
+Not checked here: the leakage of the decap cells, which have no Liberty
+view, and a second build of ``d105c0a``.

@@ -342,3 +342,19 @@ record check compares every later run with it.
      - 0
      - not run
      - 9,069 flops stepped; logic 40.93 mW against 41.43 (own estimate with sign-off's activity); endpoints under 10 ps of hold at FF 177 against 848
+   * - the flop recovery with its 60 ps output bound and both ECO settings, on run M's routed database (power)
+     - production GDS database, sign-off timing on the production revision
+     - +8.3 (sign-off, production)
+     - 0
+     - +2.8 (sign-off, production, worst corner)
+     - 0
+     - router 0
+     - 8,171 flops stepped; 419 instances touched; logic 40.98 / 41.04 mW (own estimate); every timing check passes, port skew included
+   * - run N, release 1.1: one uninterrupted make signoff in a fresh clone at d105c0a (power)
+     - GDS, both sign-offs, own checks, views
+     - +13.9 base, +13.9 production (sign-off)
+     - 0
+     - +4.1 / +3.0 at FF (sign-off)
+     - 0
+     - router 0, drc and lvs clean
+     - SIGNOFF PASS for both; 109.4 / 109.5 mW, logic 41.0 / 41.1 mW; 7,276 hold buffers (5.48%); ECO 336 touched (0.50%), buffers 5.69%; port skew 45.8 ps; worst production slew 89.4 ps

@@ -16,9 +16,9 @@ of maximum transition.
 
 ![routed layout](runs/closure.png)
 
-The base's final database of run M (207.36 x 129.60 um core), made by
+The base's final database of run N (207.36 x 129.60 um core), made by
 `make layout-picture PICTURE_DB=build/cic/8_final.odb PICTURE_PNG=runs/closure.png`
-on run M's build:
+on run N's build:
 macros dark grey, flops coloured by unit (sketch blue, gradient monitor
 green, table red, message queue orange, descriptor pipe purple,
 pass-through brown, registers pink), other logic light grey. The gradient
@@ -29,42 +29,46 @@ height.
 
 ## Targets and results
 
-The new figures are from run M (`runs/power.rst`): one uninterrupted `make
-signoff SIGNOFF_ARGS=--record` in a fresh clone of commit `6429aa0` with an
-empty `build/`, which built both revisions from RTL to GDS, ran both
-sign-offs, every own check and the views. Both sign-offs ended in **SIGNOFF
-FAIL** on two checks, `clocks` (port skew at SS, 51.9 ps against 47.05 ps,
-on 47 of 1,743 port registers in the base and 50 in the production
-revision) and `sdc` (no driving cell on `clk` and `ring_clk`); every other
-check passed (25 and 26). So run M is not signed off and release 1.1 is not
-made; release 1.0 (run L at `ea94325`, both SIGNOFF PASS) stands.
+Release 1.1 is run N (`runs/power.rst`): one uninterrupted `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone of commit `d105c0a` with an empty
+`build/`, which built both revisions from RTL to GDS, ran both sign-offs,
+every own check and the views. Both sign-offs ended in **SIGNOFF PASS**
+(27 checks pass in the base, 28 in the production revision; the lock check
+has nothing to compare in a clone outside the project's folder), and every
+own check passed. Release 1.0's figures are run L's.
 
-| target (specification, and the power targets for this block) | release 1.0 (run L, `ea94325`) | run M (`6429aa0`), base | run M, production | where |
+| target (specification, and the power targets for this block) | release 1.0 (run L, `ea94325`) | release 1.1 (run N, `d105c0a`), base | release 1.1, production | where |
 | --- | --- | --- | --- | --- |
-| power of the sustained workload at TT: total at most 110.0 mW, logic at most 41.5 mW | 115.6 mW, logic 47.2 mW (production 115.8, 47.4) | **109.8 mW, logic 41.4 mW** (-12.3%) | 110.2 mW, logic 41.8 mW: **missed** | sign-off `power` |
-| leakage at SS, standard cells | 1.39 mW (production 1.42) | 0.64 mW | 0.68 mW | own `leakage_ss.tcl` |
-| core clock 941 ps at SS, OCV 5%, setup uncertainty 28 ps | +11.2 ps | +7.9 ps at SS, +180.1 at TT, +231.6 at FF | +14.3 ps at SS | sign-off `slack` |
-| hold at FF (uncertainty 5 ps base, 10 ps production) | +7.4 / +0.9 ps | +6.5 ps, both modes | +3.2 ps, both modes | sign-off `slack` |
-| maximum transition (120 ps base, 90 ps production) | worst 92.1 / 84.7 ps at SS | worst 98.5 ps at SS | worst 88.2 ps at SS | sign-off `electrical` |
-| registers at ports within 5% of the period of the mean clock arrival | met | **51.9 ps**, 47 registers over: **failed** | 51.9 ps, 50 over: **failed** | sign-off `clocks` |
-| every port driven by BUFx2_ASAP7_75t_R in the constraints | met | clock ports without a driver: **failed** | the same | sign-off `sdc` |
+| power of the sustained workload at TT: total at most 110.0 mW, logic at most 41.5 mW | 115.6 mW, logic 47.2 mW (production 115.8, 47.4) | 109.4 mW, logic 41.0 mW (-13.2%) | 109.5 mW, logic 41.1 mW (-13.3%) | sign-off `power` |
+| leakage at SS, standard cells | 1.39 mW (production 1.42) | 0.46 mW | 0.47 mW | own `leakage_ss.tcl` |
+| core clock 941 ps at SS, OCV 5%, setup uncertainty 28 ps | +11.2 ps | +13.9 ps at SS, +178.3 at TT, +230.3 at FF | +13.9 ps at SS | sign-off `slack` |
+| hold at FF (uncertainty 5 ps base, 10 ps production) | +7.4 / +0.9 ps | +4.1 ps, both modes | +3.0 ps, both modes | sign-off `slack` |
+| maximum transition (120 ps base, 90 ps production) | worst 92.1 / 84.7 ps at SS | worst 95.8 ps at SS | worst 89.4 ps at SS | sign-off `electrical` |
+| registers at ports within 5% of the period (47.05 ps) of the mean clock arrival | met | 45.8 ps at SS, none of 1,743 over | 45.8 ps, none over | sign-off `clocks` |
 | static IR drop 3% per rail | 1.96% | 1.95% | 1.95% | sign-off `ir` |
 | throughput at least 981 per 1,000 cycles, latency 8 cycles | 984, 8 | 984, 8 | the same RTL | sign-off `bench` |
-| about 50,000 cells | 69,416 placed | 45,981 logic cells at synthesis; 67,236 placed, 638 of them spares | 69,099 placed | sign-off `size`, `placement` |
-| rectangle 1.6:1, 53% utilization | 207.36 x 129.60 um, 54.5% | the same core, 53.1% | 53.6% | sign-off `placement` |
+| about 50,000 cells | 69,416 placed | 45,981 logic cells at synthesis; 67,449 placed, 638 of them spares | 67,695 placed | sign-off `size`, `placement` |
+| rectangle 1.6:1, 53% utilization | 207.36 x 129.60 um, 54.5% | the same core, 53.1% | 53.2% | sign-off `placement` |
 | clean layout, M1 to M7 signal | clean, LVS pass | no router marker; DRC clean outside the stock rules; LVS pass | the same | sign-off `routing`, `drc`, `lvs` |
-| clock pin slew at TT 60 ps | 35.4 ps | 40.2 ps | 40.1 ps | sign-off `clocks` |
-| ECO: cells added or resized on at most 3% of instances | 1.72% | | 2,159 of 67,249 (1,863 added, 296 resized), **3.21%: failed** | own `eco_changes` |
-| ECO: hold buffers under 8% of cell area | 4.88% | 7,035 hold buffers, 5.30% (flow) | 6.81%: 7,889 hold buffers and 1,009 other buffers that the ECO added | own `eco_hold` |
+| clock pin slew at TT 60 ps | 35.4 ps | 41.3 ps | 41.3 ps | sign-off `clocks` |
+| ECO: cells added or resized on at most 3% of instances | 1.72% | | 336 of 67,462 (246 added, 90 resized), 0.50% | own `eco_changes`, sign-off `frozen` |
+| ECO: hold buffers under 8% of cell area | 4.88% | 7,276 hold buffers, 5.48% (flow) | 5.69%: 7,312 hold buffers and 210 other buffers that the ECO added | own `eco_hold` |
 | ECO: clock tree, macros and flops unmoved; logic equivalent | met | | 0 of 12,469 changed; equivalent | own `eco_changes`, sign-off `frozen`, `equiv` |
 | coverage, mutants | 100%, 28 of 30 and 20 of 20 | 100% lines and branches; 28 of 30, 20 of 20 in control | the same RTL | sign-off `coverage`, `mutants` |
 | gate-level simulation | pass | synthesized and final netlists pass | final netlist passes | sign-off `gatesim` |
 
-Run M's own checks: scan shift on both final netlists, the four-state
-check, the gated macro clocks, the clock tree (macro lead 129.2 to 151.2 ps
-at SS and 76.9 to 91.9 ps at FF, tree slew 81.1 ps at SS), the floorplan on
-both revisions, the ECO's fixed cells and its buffer share pass; the ECO's
-changed cells fail (3.21%). Both revisions' hand-off views were written and read back (the views check passes). The run ended at 13:42 UTC.
+Run N's own checks: scan shift on both final netlists, the four-state
+check, the gated macro clocks, the clock tree (macro lead 132.0 to 152.9 ps
+at SS and 78.7 to 92.8 ps at FF, tree slew 81.2 ps at SS), the floorplan on
+both revisions, the ECO's changed and fixed cells and its buffer share
+pass. Both revisions' hand-off views were written and read back (the views
+check passes). The thinnest margins of release 1.1 are the production
+revision's worst slew (89.4 ps against 90 ps), the port skew (45.8 ps
+against 47.05 ps) and the production hold (+3.0 ps at FF). The slew is a
+weakness of the production ECO: that flight read 84.1 ps in the base, under
+the ECO's selection bound of 86.4 ps, and the new wires of the flight beside
+it, which the ECO buffered, raised it by 5.3 ps. A bound of 7% would have
+taken it; that change has not been built (`runs/power.rst`).
 
 ## Status
 
@@ -83,10 +87,12 @@ from RTL to GDS (synthesis, floorplan with the outline frozen at 207.36 x
 129.60 um, power grid, placement with the pass-through placed by script,
 spare-cell groups and scan stitching, clock trees with a gated early macro
 branch, global routing with two slew repairs, decaps, detailed routing,
-repair on extracted parasitics, a timing ECO by flavour swaps, fill, GDS),
-the production ECO stage with its own sign-off configuration, `[frozen]`
-table and limit checks, the hand-off views of both revisions with a
-read-back check, `make signoff` for both revisions, and CI (`make ci`).
+repair on extracted parasitics, a timing ECO by flavour swaps with power
+recovery, fill, GDS), the production ECO stage with its own sign-off
+configuration, `[frozen]` table and limit checks, the hand-off views of both
+revisions with a read-back check, `make signoff` for both revisions, CI
+(`make ci`), and the power recovery of release 1.1. Nothing is open:
+`signoff/pending` is gone, since nothing fails.
 
 Power (`runs/power.rst`): `scripts/power_breakdown.tcl` splits sign-off's
 per-instance power by unit and cell class. In run L a third of the repair
@@ -97,34 +103,22 @@ leakage was 0.2 mW at TT, so the flavours counted through internal power.
 Each pass-through bit is now placed by script at its pins' height with one
 repeater near the middle of its row, the tree has no dummy loads and its
 BUFx16f buffers step down where the slew allows, and the timing ECO steps
-logic cells with over 150 ps of setup slack one flavour slower. Run M's base
-meets both power targets (41.43 mW of logic, 109.81 mW in all); the
-production revision misses them by 0.29 and 0.20 mW, because its ECO added
-1,863 cells (hold buffers at the new 5 ps target, and slew buffers).
+logic cells with over 150 ps of setup slack one flavour slower and moves
+8,175 flops with 100 ps of room from LVT to RVT. The production ECO repairs
+only the nets within 4% of its slew limit and aims for 3 ps of hold, which
+brought its cells from 2,159 (run M, over the 3% budget) to 336. The
+logic's power fell from 47.23 to 41.01 mW in the base (41.08 mW in the
+production revision), and the total from 115.6 to 109.4 mW (109.5 mW).
 
 Spare cells: 58 groups of 11 cells (two NAND2, two NOR2, an AND2, an OR2,
 two inverters and two buffers in RVT, inputs on the group's TIELO), 638
 cells and 48 um², counted apart from the logic and left alone by repair and
 by the production ECO (pitch derived in the plan, Spare cells and decaps).
-Decaps: 2,979 in run M, about 12.8 pF by the kit's netlists, 634 um² in free sites beside the clock buffers of BUFx12 and up, the macro clock gates and the pass-through flops and repeaters, put in before detailed routing. The kit has no Liberty view of its decap cells, so
-their leakage is not in sign-off's power figure.
-
-Open (`signoff/pending`): run M's two sign-off failures, the production
-revision's power, and the production ECO's instance budget (our own
-`eco_changes`: 3.21% of the base's instances against 3%, where the ECO's
-own count with the decaps read 2.87%). After run M, the constraints give the clock ports the
-BUFx2 driver again (the specification's limits require it on every port),
-and the base's timing ECO steps the clock buffers of port registers that
-stand more than 40 ps from the mean arrival toward it (`flow/eco.tcl`).
-On run M's routed database a first form of that step (the register's own
-leaf buffer only) brought sign-off's port skew from 51.9 to 47.10 ps, one
-register over; the current form (the first buffer up the tree that can
-still take a step, 28 steps) brought it to 44.7 ps, none over, with the
-clock pin slew at TT 40.2 ps (sign-off's `clocks` alone, on that trial's
-final database). Neither change has been through a clean `make signoff` yet, so
-`HEAD` is not signed off; the next clean run at `HEAD` decides them. The
-thinnest margins of run M are the base's logic power (41.43 against
-41.5 mW) and the production hold (+3.2 ps at FF).
+Decaps: 2,997 in run N, about 12.8 pF by the kit's netlists, 634.5 um² in
+free sites beside the clock buffers of BUFx12 and up, the macro clock gates
+and the pass-through flops and repeaters, put in before detailed routing.
+The kit has no Liberty view of its decap cells, so their leakage is not in
+sign-off's power figure.
 
 Rebuilds: a clean rebuild of release 1.0's commit `ea94325` gave run K's
 figures in one try and run L's in another (base setup +10.9 against +11.2 ps,
@@ -134,7 +128,8 @@ builds are the same through the placement netlist (`1_synth.v`,
 `2_floorplan.v` and `4_place.v` are byte for byte equal); they part at the
 end of placement, where `optimize_mirroring` flipped two cells differently
 (`load_slew5612` and `u_pass_through.east_stage[361]`, 24,506 against 24,507
-mirrored cells), and routing and the ECO followed from there.
+mirrored cells), and routing and the ECO followed from there. Release 1.1
+has been built once (run N).
 
 Weakness of the bench: two of sign-off's 30 drawn mutants survive (a
 register bank's clock-gate test enable, and a pipeline flag's reset value
@@ -143,7 +138,7 @@ stay listed, with the reasoning, in `doc/plan.rst` (Mutants that no bench
 catches).
 
 CI dry runs with an empty `HOME` passed 8 of 8 at `42532fd`, `1102b27`,
-`ff60f6f`, `9776a93`, `ea94325`, `a81cf3b` and `e6c163d`.
+`ff60f6f`, `9776a93`, `ea94325`, `a81cf3b`, `e6c163d` and `d105c0a`.
 
 ## Releases
 
@@ -151,15 +146,12 @@ Only the branch `main` is kept, so a release is named by its commit.
 
 | release | commit | build | what `signoff run ... --release` gave |
 | --- | --- | --- | --- |
-| 1.1 | not made | run M at `6429aa0` | not run: both sign-offs ended in SIGNOFF FAIL (clocks, sdc) |
+| 1.1 | `d105c0a` | run N | SIGNOFF PASS on both configurations (29 and 30 checks pass, the lock and record checks among them), run from the project folder on run N's build |
 | 1.0 | `ea94325` | run L | SIGNOFF PASS on both configurations (28 and 29 checks pass) |
 
-Every run M figure in the table above comes from run M's build at
-`6429aa0`. Later commits change the records and documents, two bad-input
-test cases (which skip the dont_touch spares), message numbers, the
-leakage script (which skips the decaps), the clock ports' driver in the
-constraints and the port registers' clock buffers in the timing ECO.
-Release 1.0 stays buildable from its commit.
+Every run N figure above comes from run N's build at `d105c0a`. Later
+commits change only the records and documents. Release 1.0 stays buildable
+from its commit.
 
 ## Layout of the repository
 
@@ -169,7 +161,7 @@ Release 1.0 stays buildable from its commit.
 | `tb/`, `model/` | self-checking top-level testbench and its reference model; `model/murphi/` the protocol models |
 | `constraints/` | SDC for the modes `func` and `shift`, for the base (`cic_*`) and the production revision (`cic_eco_*`) |
 | `flow/` | one Tcl script per stage, driven by `flow/flow.mk`, `flow/backend.mk`, `flow/prod.mk` (production ECO) and `flow/views.mk` |
-| `signoff/` | sign-off configurations of both revisions, their shared project file, the specification's locked limits, open items in `signoff/pending` |
+| `signoff/` | sign-off configurations of both revisions, their shared project file, the specification's locked limits, and open items in `signoff/pending` while there are any |
 | `scripts/`, `tests/` | our own checks (floorplan, four-state, gated macro clocks, scan shift, clock tree, ECO limits, views) and their bad-input cases; analysis scripts (`power_breakdown.tcl`, `leakage_ss.tcl`, `ir_path.py`, `headroom.tcl`) |
 | `doc/` | plan, interface specification, design review, integration notes, protocol models |
 | `runs/` | table of runs and a record of each run that decided something |
