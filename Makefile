@@ -15,7 +15,8 @@ help:
 	@echo "make place       flow through placement (build/cic)"
 	@echo "make early       sign-off's early checks on the placed database"
 	@echo "make ci          what CI runs"
-	@echo "make signoff     both revisions from a clean checkout to GDS, their sign-offs, our own checks and the views"
+	@echo "make signoff     every configuration from a clean checkout to GDS, their sign-offs, our own checks and the views"
+	@echo "make tall        the tall derivative to GDS (build/cic_tall); OUTLINE=tall runs any stage target on it"
 	@echo "make prod        the production ECO on the base's final database, to GDS (build/cic_eco)"
 	@echo "make views       hand-off views of both revisions (build/cic/views, build/cic_eco/views)"
 	@echo "make model       Murphi models of the isolation protocol (outside CI)"
@@ -49,16 +50,32 @@ include flow/flow.mk
 -include tests/scan/scan.mk
 -include flow/views.mk
 
-# Whole sign-off: both revisions to GDS, the signoff command on each, then
-# our own scripts (scan shift on the final netlist, four-state check, clock
-# tree figures, floorplan and threshold-voltage targets on the final
-# database, the ECO's limits) and the views
-signoff: $(BUILD_DIR)/8_final.gds prod
+# Tall derivative: the same stages in build/cic_tall with OUTLINE=tall, on
+# threads of its own so that it runs beside the base
+TALL_DIR := build/cic_tall
+TALL_THREADS ?= 6
+TALL_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) OUTLINE=tall BUILD_DIR=$(TALL_DIR) \
+  THREADS=$(TALL_THREADS) BACKEND_THREADS=$(TALL_THREADS) VIEWS_THREADS=$(TALL_THREADS)
+.PHONY: tall tall-%
+tall:
+	$(TALL_MAKE) $(TALL_DIR)/8_final.gds
+tall-%:
+	$(TALL_MAKE) $*
+
+# Whole sign-off: every configuration to GDS, the base and the derivative
+# side by side, the signoff command on each, then our own scripts (scan
+# shift on the final netlist, four-state check, clock tree figures,
+# floorplan and threshold-voltage targets on the final database, the ECO's
+# limits) and the views
+.PHONY: signoff-builds
+signoff:
+	$(MAKE) --no-print-directory -j2 signoff-builds
 	scripts/signoff.sh
+signoff-builds: $(BUILD_DIR)/8_final.gds prod tall
 
 .PHONY: scan-shift-final check-final
 scan-shift-final: $(BUILD_DIR)/8_final.v
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD_DIR)/8_final.v SCAN_OUT=build/signoff/own/scan
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(BUILD_DIR)/8_final.v SCAN_OUT=build/signoff/own/$(if $(filter wide,$(OUTLINE)),scan,$(REVISION)_scan)
 
 check-final: $(BUILD_DIR)/8_final.odb
 	CHECK_DB=$(BUILD_DIR)/8_final.odb CHECK_CHAINS=$(BUILD_DIR)/scan_chains.txt \

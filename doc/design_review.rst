@@ -330,3 +330,139 @@ so the RTL was changed once more after the freeze.
        database the worst setup paths are the table engine's address into
        a table macro (+7.9 ps at SS, flow's extracted timing), and no reset
        path is among them.
+
+Tall derivative
+---------------
+
+The derivative's floorplan and grid were worked through against the
+requirements and the plan before the first run, T1 to T3 on the first
+draft, T4 to T10 on the plan's section for the derivative by one reviewer
+who had no part in it and read only the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - T1
+     - The feed points were one committed file, drawn from the wide grid and
+       included by the settings that both revisions share. On the tall core
+       128 of 294 VDD points and 114 of 314 VSS points fall east of the
+       core, and none lies above y = 129.6 um, so the top 38% of the core,
+       with the gradient store at y 168 to 196 um, has no feed. Drawing the
+       file again for the tall outline would leave the wide die's east
+       96 um without feed, and one build makes all three configurations.
+     - high
+     - Fixed. One feed-point file for each outline
+       (``flow/power_sources_wide.toml``, ``flow/power_sources_tall.toml``),
+       drawn from that outline's grid and included by each configuration's
+       own settings, not the shared ones. The flow and ``scripts/ir_path.py``
+       take the path from the outline. The floorplan check fails when a
+       feed point lies outside its configuration's die (``feed_points``).
+     - The IR sign-off of all three configurations in the release run. The
+       floorplan check's self-test refuses the other outline's feed points
+       (``make check-floorplan-selftest``, both outlines).
+   * - T2
+     - Both outlines have the same die area, so the die-area goal passes a
+       tall configuration built in the wide outline, which is the likely
+       first result while the floorplan script fixes 207.36 x 129.60 um. The
+       floorplan check's absolute tolerance of 0.02 on the ratio accepts
+       0.605 to 0.645 (plus or minus 3.2%).
+     - medium
+     - Fixed. The core's size and ratio follow ``OUTLINE``, and the
+       floorplan check compares the core with its outline's frozen size
+       (129.60 x 207.36 um for the derivative) and ratio at 1%
+       (``outline``).
+     - The floorplan check's self-test refuses the other outline's size
+       (``make check-floorplan-selftest``, both outlines), and the
+       floorplan check of all three final databases in the release run.
+   * - T3
+     - With the production hold uncertainty from the start and the flow's
+       8 ps hold margin, the plan's FF floor of 40 ps of macro clock lead
+       leaves every macro pin fed by a bare scan flop 1.4 ps short (about
+       1,400 buffers). The base's measured lead (78.7 to 92.8 ps) hides it.
+     - low
+     - Fixed. The derivative's window at FF is derived in the plan from its
+       uncertainty and margin (41.4 ps) and the clock check holds it to
+       42 ps, the base to 40 ps.
+     - The clock-tree check of ``cic_tall`` in the release run.
+   * - T4
+     - The macro clock lead is held against the registers' mean, but a
+       macro pin's hold compares with the flop that launches into it. With
+       55 ps of register skew at FF (101 ps at SS over 1.85), a launching
+       flop 27 ps early leaves a bare flop's pin 15 ps of lead at a mean
+       lead of 42 ps, about 26 ps short of the 18 ps repair target, and OCV
+       on the unshared clock path takes more. About half of the 1,730 macro
+       inputs could need one or two hold buffers (50 to 100 um², 0.7% to
+       1.4% of the cell area), against a hold-buffer estimate of 7.1% and a
+       limit of 8%.
+     - high
+     - The plan now says that the floor bounds the mean only. The hold slack
+       at the macro pins before repair and the hold buffers there are read
+       at the derivative's tree stage and kept in its run record. The
+       measured lead (78.7 to 92.8 ps at FF in the base) stands far above
+       the floor, and sign-off's hold check at FF judges every macro pin.
+     - ``cic_tall``'s tree stage (hold before repair, by endpoint), its
+       hold-buffer share in the release run, sign-off's ``slack`` at FF.
+   * - T5
+     - The 20 um pass-through strips were carried over from the base. On the
+       tall core they take 8,294 um² (31%) for about 440 um² of stage cells,
+       and the rows above the upper tier keep about 2,020 um² for about
+       2,440 um² of hashes, gradient monitor and input register with the
+       floorplan's 30% allowance.
+     - medium
+     - Fixed. The strips are derived for the outline (stage 1 needs 1.1 um
+       of width over 207 um) and are 8 um wide, which gives the field
+       113.6 um and the north strip about 3,000 um² of rows.
+     - ``cic_tall``'s placement and global route (no overflow).
+   * - T6
+     - The south strip's 30 um was copied from the base, while the message
+       queue's regions stand under its pins, whose span is said to shrink on
+       the narrower edge.
+     - medium
+     - No fault. The south pins keep the base's pitch (0.192 um), so the
+       queue's regions are the base's (5.7 and 29.2 um deep at the first
+       placement of both outlines), within the 34.25 um under the table.
+     - ``cic_tall``'s placement log (FLW-0041).
+   * - T7
+     - The die (131.76 x 209.52 um) is not a multiple of the 40 um bump
+       pitch, so copies stacked at the die pitch see the bump rows move by
+       9.52 um per copy. At 25.72 + 40j the gradient store sits on one bump
+       and 39 um from the other net, the position that measured 6.8% in the
+       base before the store was moved.
+     - medium
+     - The integration notes ask for slots at a multiple of 40 um in both
+       directions for both outlines (for example 160 x 240 um for the tall
+       copy) and for a new drop analysis where the chip cannot keep it.
+     - The IR sign-off at the stated alignment; other offsets are not run.
+   * - T8
+     - The 2.2% drop estimate scales the base's 1.95% by the bump count, but
+       most of the base's drop lay in the straps and stacks next to the
+       worst macro, and the rows at j = 0 and 5 lose 27% of their pads
+       beyond the core.
+     - low
+     - The plan marks 2.2% as an estimate and takes sign-off's drop
+       analysis on the tall layout as the measurement.
+     - ``cic_tall``'s IR sign-off.
+   * - T9
+     - Macro halos reached into the strips: the gradient store stood at the
+       field's west edge, and the table pair at its east edge.
+     - low
+     - Fixed. Every macro stands its halo inside the field.
+     - The floorplan check's ``halos`` and ``north_macros`` on ``cic_tall``.
+   * - T10
+     - Figures disagreed: the bits were "one every 0.36 um" against slots of
+       0.339 um (124 bits over the table's 42 um, not 117), the minimum is
+       five-way (80 bits), and its gather is not purely vertical.
+       The scan strips and the south pin order were not shown to follow
+       the base.
+     - low
+     - Text corrected. The chains hold equal flop counts (716 or 717), not
+       equal widths, and the south pins keep the base's order, placed by
+       the same script.
+     - The plan's section; the scan chain file and the pins check of
+       ``cic_tall``.

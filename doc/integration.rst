@@ -320,8 +320,13 @@ those straps. The chip places the block so that bump columns fall at
 x = 25.1 + 40i um and bump rows at y = 1.6 + 40j um in the block's
 coordinates, with VDD where i + j is even. That alignment puts bumps of both
 nets near every SRAM macro; the bumps beyond the block's edges are not
-counted. A chip that cannot keep it, or that feeds the M9 straps from its
-own grid, must run the block's drop analysis again with its own feed points.
+counted. The alignment holds for every copy only if the chip's slots
+repeat at a multiple of 40 um in both directions (the die is 209.52 x
+131.76 um, so for example 240 x 160 um), since a copy placed at the die's
+own pitch sees the bump grid move by up to 20 um. A chip that cannot keep
+it, or that feeds the M9 straps from its own grid, must run the block's
+drop analysis again with its own feed points. The tall derivative has its
+own alignment (Tall derivative, below).
 
 Signals route on M1 to M7 and supply on M8 and M9, so the chip routes no
 signal over the block.
@@ -437,6 +442,78 @@ The two revisions share the outline, the pins and the clock tree, so the
 chip's floorplan does not change between them. Their timing views differ
 where the ECO added or resized cells, so the chip times each revision with
 its own views.
+
+Tall derivative
+---------------
+
+For chip floorplans that stack the pipes in columns, the same block is
+delivered in a tall outline as ``cic_tall`` (``build/cic_tall``,
+``signoff/cic_tall.toml``, built by ``make tall``). It has the same netlist,
+function and ports, and it is built from RTL on the production stepping's
+values (``constraints/cic_tall_func.sdc`` and ``cic_tall_shift.sdc``, which
+read the production revision's files), with no ECO revision of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Base and production
+     - Tall derivative
+   * - core
+     - 207.36 x 129.60 um (1.6:1)
+     - 129.60 x 207.36 um (1:1.6)
+   * - die, with a 1.08 um margin
+     - 209.52 x 131.76 um
+     - 131.76 x 209.52 um
+   * - die area
+     - 27,607 um²
+     - 27,607 um²
+   * - hold uncertainty, maximum transition
+     - 5 ps and 120 ps (base), 10 ps and 90 ps (production)
+     - 10 ps and 90 ps
+   * - bump columns, rows (block coordinates)
+     - x = 25.1 + 40i um, y = 1.6 + 40j um
+     - x = 25.88 + 40i um (i = 0 to 2), y = 4.76 + 40j um (j = 0 to 5)
+   * - feed points of the drop analysis
+     - ``flow/power_sources_wide.toml``
+     - ``flow/power_sources_tall.toml``
+
+Each edge keeps its ports and their order, as in Ports above, spread over
+the edge's new length:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Edge
+     - Ports, in order
+     - Placement on the tall die
+   * - north
+     - ``depth_ready``, ``depth_valid``, ``depth_data``, then ``clk`` and
+       ``rst_n``, then ``desc_in_ready``, ``desc_in_valid``, ``desc_in_data``
+     - depth pins from x = 9.08 to 63.88 um, ``clk`` and ``rst_n`` at the
+       centre (x = 65.88 um), descriptor pins from x = 67.88 to 122.68 um,
+       all on M5
+   * - south
+     - ``desc_out``, ``cim`` (``cim_ready`` amid ``cim_data``), ``pause_xoff``,
+       with ``scan_in`` and ``scan_out`` of each chain at its strip
+     - outputs at a 0.192 um pitch under the centre, chains 0 to 14 in
+       strips of 8.64 um, chain 15 and ``scan_en`` as in the base, on M5
+   * - west
+     - ``pass_in[0]`` to ``pass_in[575]`` from the south, then the ring inputs,
+       ``ring_clk`` and ``ring_rst_n``
+     - one slot every 0.339 um over the core's height, on M4
+   * - east
+     - ``pass_out``, then the ring outputs
+     - ``pass_out[i]`` at the height of ``pass_in[i]``, on M4
+
+``build/cic_tall/views/cic_pins.csv`` gives every pin's place. The bumps
+stand in three columns and six rows centred on the die, with every macro
+within 30 um of a bump of each net. A chip that places the tall copy off
+this grid must run the block's drop analysis again with its own feed
+points. Everything else in this document holds for the derivative, but its
+timing views are its own.
 
 Hand-off
 --------

@@ -860,3 +860,237 @@ The base holds every hold path to 5 ps in its own timing ECO (flavour
 steps along the path), so that the 10 ps of the production revision finds
 few endpoints. On run G's database 15 endpoints at FF lay under 5 ps, and
 12 hold buffers mended them (``scripts/headroom.tcl``, ``runs/closure.rst``).
+
+Tall derivative
+---------------
+
+A second chip floorplan stacks the pipes in columns and gives each copy a
+slot that is taller than it is wide. For it we build ``cic_tall``, the same
+netlist and function with the same pins on the same edges in the same
+order, in a core of 1:1.6 instead of 1.6:1. It is taped out after the first
+lot's correlation, so it is built from RTL on the production stepping's
+values (10 ps of hold uncertainty, 90 ps of maximum transition) and has no
+ECO revision. ``OUTLINE=tall`` selects it in every stage of the flow
+(``make tall`` builds it in ``build/cic_tall``), and the base's stages run
+exactly as before with the default ``OUTLINE=wide``.
+
+Outline
+~~~~~~~
+
+The core keeps the base's area. It is 2,400 sites (129.60 um) wide and 768
+rows (207.36 um) tall, a ratio of 0.625, and the die with the same 1.08 um
+margin is 131.76 x 209.52 um, or 27,607 um², the base's figure. The
+floorplan check compares the core with this size to 1%, so a tall
+configuration that was placed in the wide outline (of the same area) fails.
+
+.. code-block:: text
+
+                 north: depth, clk, rst_n, desc_in
+          +--+------------------------------------------+--+
+          |  | [grad] gradient  [S4a] r4 [S4b]  hashes, |  |
+          |  |        logic                     input   |  |
+          |  |------------------------------------------|  |
+          |  |      [S0a] r0 [S0b][S1a] r1 [S1b]        |  |
+          |P1|------------------------------------------|P2|
+          |  |      [S2a] r2 [S2b][S3a] r3 [S3b]        |  |
+          |  |------------------------------------------|  |
+          |  |  minimum,          [T0]  cmp  [T1]       |  |
+          |  |  admission                               |  |
+          |  |------------------------------------------|  |
+          |  |  output regs, message queue, pause       |  |
+          +--+------------------------------------------+--+
+                 south: desc_out, cim, pause, scan
+          west: pass_in, ring in        east: pass_out, ring out
+
+Descriptors still flow north to south, but that is now the long axis, about
+207 um, while the pass-through crosses only about 130 um.
+
+Pass-through strips
+~~~~~~~~~~~~~~~~~~~
+
+Global placement keeps every cell but the pass-through stages out of the
+strips along the west and east edges. In the base they are 20 um wide,
+which leaves the macro band its room. On the tall core a 20 um strip would
+take 31% of the core for about 440 um² of stage cells and starve the
+north strip of rows, so we derive it again. Stage 1 with its inverters is
+about 230 um² over 207 um of height, 1.1 um of width, and each row holds
+less than one bit (576 bits in 768 rows). The strips are 8 um wide
+(``PASS_STRIP``), which leaves room for the ports' hold buffers and the
+taps, and gives the macros a field of 113.6 um. Every macro stands its
+2 um halo inside the field, so no halo reaches into a strip.
+
+Macros
+~~~~~~
+
+A sketch pair is 34.72 um wide, and two back to back are 69.44 um, so the
+eight banks of rows 0 to 3 stand in two tiers of two pairs, centred on the
+core (x = 31.16 to 100.60 um in die coordinates). Each tier keeps the wide
+band's rules: the banks of a row face each other across an 18 um channel
+that holds the row's pipeline, and neighbouring pairs abut with their
+pinless edges. The tiers stand ``TIER_GAP`` (10 um) apart, and the upper
+one 10 um under the fifth row.
+
+- North strip. The gradient store stands at the west end of the field
+  (x = 11.08 um), under the depth-update pins, halfway between two bump rows
+  of its column as in the base (centre at y = 184.74 um). The fifth sketch
+  row stands flush north, midway between the gradient store and the east
+  end of the field (x = 53.68 to 88.40 um), with the input registers and
+  the hashes east of it under the descriptor pins, and the gradient logic
+  west of it. Above the upper tier that leaves about 3,000 um² of rows for
+  the hashes, the gradient monitor and the input register (about 1,900 um²
+  by the size table, so about 63% filled before the tree and repair).
+- Tiers. Rows 0 and 1 stand 10 um under the fifth row, rows 2 and 3 10 um
+  under them. The five-way minimum (80 bits) gathers its inputs mostly
+  vertically, on M5 and M7, with horizontal runs of 20 to 50 um from the
+  channels of rows 1, 3 and 4 in the gaps between the tiers, so it no longer
+  crosses the pass-through on M6 over the macros.
+- Table. The table pair (2 x 16.72 + 20 = 53.44 um with its compare
+  channel) stands 10 um under the lower tier at the east end of the field
+  (x = 67.24 to 120.68 um), so the lookup, the pending-write compares and
+  the decision with its one-cycle insert-to-lookup loop sit together
+  beside the minimum, just above the output register. Its address comes
+  from the hashes in the north strip one cycle ahead. That path has about
+  941 - 160 (macro lead) - 28 - 50 (setup) - 55 (skew) = 650 ps for about
+  200 um of buffered wire, which takes well under 200 ps at SS. The table
+  pair's bottom is 34.25 um above the south edge.
+- South strip. The output registers, the message queue and the pause logic
+  keep the base's rules. The south pins keep the base's order and pitch
+  (``SOUTH_PIN_PITCH``, 0.192 um) under the centre, so the queue's two
+  regions under its pins are the base's: 5.7 um and 29.2 um deep (at the
+  first placement, the same as the base's). The floorplan keeps at least
+  30 um (``SOUTH_STRIP``) under the table pair.
+
+The heights add up to 33.6 (fifth row) + 10 + 33.6 + 10 + 33.6 + 10 + 42
+(table) = 172.8 um, which leaves the south strip 34.56 um of the 207.36 um,
+and 34.25 um once each tier stands on the row grid and the macros on M4's
+grid.
+
+Pass-through and pins
+~~~~~~~~~~~~~~~~~~~~~
+
+Bit i keeps the same height on both edges, and the flops and repeaters are
+placed at their pins' height by the same script as in the base. The west
+and east pins take one slot every 0.339 um (611 slots over 207.36 um), so
+the 576 bits span 195 um. The flight between the strips' inner edges is
+113.6 um instead of 168 um. On M6 that is 1.35 kOhm and 20 fF, an RC of
+27 ps against 59 ps, so the one repeater a bit in the middle of the flight
+leaves both halves well under the limit. The bits take 576 of the 3,240 M6
+tracks (18%, against 32% in the base). Over the table pair's 42 um that is
+124 bits of 656 tracks (19%), and the minimum no longer crosses them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 10 30
+
+   * - Edge
+     - Ports
+     - Pins
+     - Room
+   * - north
+     - ``depth_*`` west of ``clk`` and ``rst_n``, ``desc_in_*`` east
+     - 246
+     - 0.83 um each for the depth pins, 0.31 um (six M5 tracks) for the
+       descriptor pins
+   * - south
+     - ``desc_out_*``, ``cim_*``, ``pause_xoff``, ``scan_*``
+     - 380
+     - outputs at 0.192 um under the centre, scan ports in 15 strips of
+       8.64 um
+   * - west
+     - ``pass_in``, ``ring_in_*``, ``ring_clk``, ``ring_rst_n``
+     - 611
+     - 0.339 um each, 7 M4 tracks
+   * - east
+     - ``pass_out``, ``ring_out_*``
+     - 609
+     - 0.339 um each
+
+The north pins keep the base's rule: the depth pins between the west strip
+and the centre, the descriptor pins between the centre and the east strip.
+Every edge keeps the base's order, since the same script places them. The
+scan chains still hold equal counts of flops (716 or 717 in chains 0 to
+14), and their ports stand at the centres of 15 equal strips of the south
+edge.
+
+Clock tree and ports
+~~~~~~~~~~~~~~~~~~~~
+
+The tree starts from ``clk`` at the centre of the north edge, and the
+farthest register is about 270 um away (Manhattan) against about 230 um
+in the base. The port registers on the south edge are the farthest group,
+and their arrival must stay within 5% of the period (47.05 ps) of the mean
+arrival at all registers. We read the port skew at the first tree stage.
+The macro clock branch keeps its four drivers, split at the top of the
+lower sketch tier and at the clock pin's x.
+
+The derivative carries the production hold uncertainty from its first
+placement. A macro input fed straight by a bare scan flop at FF needs the
+macro's 50 ps of hold, plus 10 ps of uncertainty and the flow's 8 ps hold
+margin, less the flop's 26.6 ps (SDFHx1 in LVT with the 5% early derate),
+so the macro clock must lead that flop by at least 41.4 ps at FF. The
+clock check holds the lead against the registers' mean to 42 ps at FF (the
+base keeps 40 ps) and 80 to 160 ps at SS. A launching flop that its tree
+clocks earlier than the mean leaves its macro pin less than the mean lead,
+and OCV on the unshared clock path takes a few picoseconds more, so the
+floor alone does not keep every macro pin out of hold repair. The hold
+slack at the macro pins before repair, and the hold buffers that they
+take, are read at the tree stage and kept in the derivative's run record.
+
+Hold repair and its margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The flow repairs hold to ``HOLD_MARGIN_PS`` (8 ps) over the constraints'
+uncertainty. With 10 ps from the start, the target is 18 ps, against 13 ps
+in the base. In run N the base's repair at 13 ps gave 7,276 hold buffers and
+sign-off read 4.1 ps of hold slack, 3.9 ps under the flow's margin. The
+derivative's estimate by reading is about 7.1% of the standard-cell area in
+hold buffers, against the limit of 8%, which is thin. The margin stays at
+8 ps for the first run, because sign-off loses about 4 ps against the
+flow's own reading, and a smaller margin would leave the derivative's hold
+within a picosecond of failing. The share is read at the first route.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps its rules (M9 straps of each net every 4.32 um, M8 in every
+gap between rails, the macros' own M8 straps and cut arrays), so only the
+bumps move. The chip places the tall copy so that bump columns fall at
+x = 25.88 + 40i um (i = 0 to 2) and rows at y = 4.76 + 40j um (j = 0 to 5)
+in the block's coordinates, VDD where i + j is even, nine bumps of each
+net. Both are centred on the die. The gradient store stands between a VDD
+bump (y = 164.76 um) and a VSS bump (y = 204.76 um) of the first column,
+20 um from each, and the pads of both reach over its east edge. Every macro
+has a bump of each net within 30 um of its centre, and no point of the
+core is more than 50 um from a bump of each net. A column at x = 15.26 um,
+right over the gradient store, was weighed too: it leaves the table pair
+33 um from a VDD bump and a corner of the core 56 um from the nearest bump.
+
+Each net has nine bumps against ten in the base for the same current. The
+drop in the base lay mostly in the M9 straps and stacks next to the worst
+macro, which do not scale with the bump count, so the bump count alone
+would move run N's 1.95% to about 2.2%. The rows at j = 0 and 5 lose 4.3 um
+of their 16 um pads beyond the core, and they feed the gradient store's VSS
+and the fifth row, so this is an estimate, and sign-off's drop analysis on
+the tall layout is the measurement. The feed points are drawn from the tall
+grid by ``make OUTLINE=tall power-sources`` into a file of their own
+(``flow/power_sources_tall.toml``), which only ``signoff/cic_tall.toml``
+includes. The wide outline's feed points stay in
+``flow/power_sources_wide.toml``, included by the base's and the production
+revision's configurations. The floorplan check fails if a configuration's
+feed points fall outside its die.
+
+The alignment holds for every copy only if the chip's slots repeat at a
+multiple of the bump pitch in both directions, for example 160 x 240 um for
+the tall copy. A copy that is placed off this grid sees the rows move by up
+to 20 um, which can put the gradient store back on one bump and 39 um from
+the other net, as in the base before the store was moved. The integration
+notes state this for both outlines.
+
+Spare cells and decaps
+~~~~~~~~~~~~~~~~~~~~~~
+
+The spare groups keep their reach (a group within 20 um of every point of
+the logic) and their script, and so do the decaps, which are placed before
+detailed routing by the same rules. Both follow the placed cells, not the
+outline, so their counts differ from the base's (49 spare groups at the
+first placement, 58 in the base).

@@ -65,8 +65,8 @@ foreach inst [$block getInsts] {
 }
 set row_height 0.270
 set site_width 0.054
-set core_width 207.36
-set core_height 129.60
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
 set margin $::env(CORE_MARGIN)
 set core_x0 $margin
 set core_y0 $margin
@@ -104,73 +104,120 @@ if {[llength $sketch_banks] % 2 || [llength $table_banks] != 2 || [llength $grad
   utl::error FLW 4 "unexpected macros: $sketch_banks $table_banks $gradient_store"
 }
 
-# North edge: the table pair in the east, the gradient store in the west.
-# The strips along the west and east edges are kept for the pass-through.
 set edge_strip $::env(PASS_STRIP)
 set table_master [$db findMaster fakeram_256x64]
 set table_width [expr {[$table_master getWidth] / 1e3}]
 set table_height [expr {[$table_master getHeight] / 1e3}]
-set table_y [expr {$core_y1 - $table_height}]
-set table_east_x [expr {$core_x1 - $edge_strip - $table_width}]
-set table_west_x [expr {$table_east_x - $::env(TABLE_CHANNEL) - $table_width}]
-place_block [lindex $table_banks 0] $table_west_x $table_y MY
-place_block [lindex $table_banks 1] $table_east_x $table_y R0
-
-# The gradient store draws more current for its size than any other macro,
-# and the bumps of its column alternate VDD and VSS every pitch. Flush north
-# it stood on a VSS bump and 12 to 40 um from the nearest VDD bump, and the
-# M9 straps over that distance took most of its drop. It stands halfway
-# between two bump rows instead, as far north as that allows.
 set gradient_master [$db findMaster fakeregfile_64x64]
 set gradient_height [expr {[$gradient_master getHeight] / 1e3}]
-set pitch $::env(BUMP_PITCH)
-set gradient_middle [expr {$::env(BUMP_Y0) + $pitch / 2.0 + $pitch * \
-  floor(($core_y1 - $gradient_height / 2 - $::env(BUMP_Y0) - $pitch / 2.0) / $pitch)}]
-place_block $gradient_store [expr {$core_x0 + $edge_strip}] [expr {$gradient_middle - $gradient_height / 2}] MY
-
-# Sketch band across the middle: each row's banks face their channel, the
-# west bank mirrored, and neighbouring rows stand back to back.
 set bank_master [$db findMaster fakeregfile_128x64]
 set bank_width [expr {[$bank_master getWidth] / 1e3}]
 set bank_height [expr {[$bank_master getHeight] / 1e3}]
 set channel $::env(SKETCH_CHANNEL)
 set pair_width [expr {2 * $bank_width + $channel}]
 set rows [expr {[llength $sketch_banks] / 2}]
-set band_rows [expr {min($rows, $::env(BAND_ROWS))}]
-if {$rows - $band_rows > 1} {
-  utl::error FLW 8 "$rows sketch rows: the north strip holds one pair beyond the band"
-}
-set band_width [expr {$band_rows * $pair_width}]
-set band_x [expr {$core_x0 + ($core_width - $band_width) / 2}]
-set band_y [expr {$core_y0 + ($core_height - $bank_height) / 2}]
-set band_limit [expr {$table_y - $::env(BAND_CLEARANCE) - $bank_height}]
-if {$band_y > $band_limit} {
-  set band_y $band_limit
-}
-set band_y [expr {floor(($band_y - $core_y0) / $row_height) * $row_height + $core_y0}]
-if {$band_x - $halo < $core_x0 + $edge_strip || $band_y < $core_y0 + $::env(BAND_CLEARANCE)} {
-  utl::error FLW 5 "the sketch band does not fit the core"
-}
-for {set row 0} {$row < $band_rows} {incr row} {
-  set x [expr {$band_x + $row * $pair_width}]
-  place_block [lindex $sketch_banks [expr {2 * $row}]] $x $band_y MY
-  place_block [lindex $sketch_banks [expr {2 * $row + 1}]] [expr {$x + $bank_width + $channel}] $band_y R0
+
+# The gradient store draws more current for its size than any other macro,
+# and the bumps of its column alternate VDD and VSS every pitch. Flush north
+# it stood on a VSS bump and 12 to 40 um from the nearest VDD bump, and the
+# M9 straps over that distance took most of its drop. It stands halfway
+# between two bump rows instead, as far north as that allows.
+set pitch $::env(BUMP_PITCH)
+set gradient_middle [expr {$::env(BUMP_Y0) + $pitch / 2.0 + $pitch * \
+  floor(($core_y1 - $gradient_height / 2 - $::env(BUMP_Y0) - $pitch / 2.0) / $pitch)}]
+set gradient_y [expr {$gradient_middle - $gradient_height / 2}]
+
+proc place_pair {banks x y} {
+  place_block [lindex $banks 0] $x $y MY
+  place_block [lindex $banks 1] [expr {$x + $::bank_width + $::channel}] $y R0
 }
 
-# A fifth row stands flush north, midway between the gradient store and the
-# table pair, so that the gradient logic has the west part of the strip under
-# the depth pins, and the hashes and the table's compare logic the east part.
-if {$rows > $band_rows} {
-  set free_x0 [expr {$core_x0 + $edge_strip + [$gradient_master getWidth] / 1e3}]
-  set x [expr {($free_x0 + $table_west_x - $pair_width) / 2}]
-  set x [expr {round($x / $site_width) * $site_width}]
-  set y [expr {$core_y1 - $bank_height}]
-  if {$x - $halo < $free_x0 + $halo || $x + $pair_width + $halo > $table_west_x - $halo ||
-      $y < $band_y + $bank_height + $::env(BAND_CLEARANCE)} {
-    utl::error FLW 9 "the fifth sketch row does not fit the north strip"
+if {$::env(OUTLINE) eq "wide"} {
+  # North edge: the table pair in the east, the gradient store in the west.
+  # The strips along the west and east edges are kept for the pass-through.
+  set table_y [expr {$core_y1 - $table_height}]
+  set table_east_x [expr {$core_x1 - $edge_strip - $table_width}]
+  set table_west_x [expr {$table_east_x - $::env(TABLE_CHANNEL) - $table_width}]
+  place_block [lindex $table_banks 0] $table_west_x $table_y MY
+  place_block [lindex $table_banks 1] $table_east_x $table_y R0
+  place_block $gradient_store [expr {$core_x0 + $edge_strip}] $gradient_y MY
+
+  # Sketch band across the middle: each row's banks face their channel, the
+  # west bank mirrored, and neighbouring rows stand back to back.
+  set band_rows [expr {min($rows, $::env(BAND_ROWS))}]
+  if {$rows - $band_rows > 1} {
+    utl::error FLW 8 "$rows sketch rows: the north strip holds one pair beyond the band"
   }
-  place_block [lindex $sketch_banks end-1] $x $y MY
-  place_block [lindex $sketch_banks end] [expr {$x + $bank_width + $channel}] $y R0
+  set band_width [expr {$band_rows * $pair_width}]
+  set band_x [expr {$core_x0 + ($core_width - $band_width) / 2}]
+  set band_y [expr {$core_y0 + ($core_height - $bank_height) / 2}]
+  set band_limit [expr {$table_y - $::env(BAND_CLEARANCE) - $bank_height}]
+  if {$band_y > $band_limit} {
+    set band_y $band_limit
+  }
+  set band_y [expr {floor(($band_y - $core_y0) / $row_height) * $row_height + $core_y0}]
+  if {$band_x - $halo < $core_x0 + $edge_strip || $band_y < $core_y0 + $::env(BAND_CLEARANCE)} {
+    utl::error FLW 5 "the sketch band does not fit the core"
+  }
+  for {set row 0} {$row < $band_rows} {incr row} {
+    place_pair [lrange $sketch_banks [expr {2 * $row}] [expr {2 * $row + 1}]] [expr {$band_x + $row * $pair_width}] $band_y
+  }
+
+  # A fifth row stands flush north, midway between the gradient store and the
+  # table pair, so that the gradient logic has the west part of the strip under
+  # the depth pins, and the hashes and the table's compare logic the east part.
+  if {$rows > $band_rows} {
+    set free_x0 [expr {$core_x0 + $edge_strip + [$gradient_master getWidth] / 1e3}]
+    set x [expr {($free_x0 + $table_west_x - $pair_width) / 2}]
+    set x [expr {round($x / $site_width) * $site_width}]
+    set y [expr {$core_y1 - $bank_height}]
+    if {$x - $halo < $free_x0 + $halo || $x + $pair_width + $halo > $table_west_x - $halo ||
+        $y < $band_y + $bank_height + $::env(BAND_CLEARANCE)} {
+      utl::error FLW 9 "the fifth sketch row does not fit the north strip"
+    }
+    place_pair [lrange $sketch_banks end-1 end] $x $y
+  }
+} else {
+  # Tall outline: the north strip as in the wide one, with the gradient store
+  # by the depth pins and the fifth row flush north beside it. Rows 0 to 3
+  # stand in two tiers of two back-to-back pairs under it, and the table pair
+  # under them in the east, beside the decision logic and above the output
+  # registers and the message queue in the south strip.
+  set field_x0 [expr {$core_x0 + $edge_strip + $halo}]
+  set field_x1 [expr {$core_x1 - $edge_strip - $halo}]
+  set gap $::env(TIER_GAP)
+  if {$rows != 5} {
+    utl::error FLW 10 "the tall floorplan is drawn for five sketch rows, not $rows"
+  }
+  place_block $gradient_store $field_x0 $gradient_y MY
+
+  set free_x0 [expr {$field_x0 + [$gradient_master getWidth] / 1e3 + $halo}]
+  set x [expr {round(($free_x0 + $field_x1 - $pair_width) / 2 / $site_width) * $site_width}]
+  place_pair [lrange $sketch_banks end-1 end] $x [expr {$core_y1 - $bank_height}]
+
+  set tier_x [expr {round(($field_x0 + $field_x1 - 2 * $pair_width) / 2 / $site_width) * $site_width}]
+  set tier_y [expr {$core_y1 - $bank_height}]
+  for {set tier 0} {$tier < 2} {incr tier} {
+    set tier_y [expr {$tier_y - $gap - $bank_height}]
+    set tier_y [expr {floor(($tier_y - $core_y0) / $row_height) * $row_height + $core_y0}]
+    for {set pair 0} {$pair < 2} {incr pair} {
+      set row [expr {2 * $tier + $pair}]
+      place_pair [lrange $sketch_banks [expr {2 * $row}] [expr {2 * $row + 1}]] [expr {$tier_x + $pair * $pair_width}] $tier_y
+    }
+  }
+  set top_tier [expr {$tier_y + 2 * $bank_height + $gap}]
+  if {$tier_x < $field_x0 || $gradient_y < $top_tier + 2 * $halo} {
+    utl::error FLW 11 "the sketch tiers do not fit the field"
+  }
+
+  set table_y [expr {floor(($tier_y - $gap - $table_height - $core_y0) / $row_height) * $row_height + $core_y0}]
+  set table_east_x [expr {$field_x1 - $table_width}]
+  set table_west_x [expr {$table_east_x - $::env(TABLE_CHANNEL) - $table_width}]
+  if {$table_y < $core_y0 + $::env(SOUTH_STRIP)} {
+    utl::error FLW 12 "the table pair leaves the south strip [expr {$table_y - $core_y0}] um"
+  }
+  place_block [lindex $table_banks 0] $table_west_x $table_y MY
+  place_block [lindex $table_banks 1] $table_east_x $table_y R0
 }
 
 set core [$block getCoreArea]

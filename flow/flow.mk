@@ -1,6 +1,17 @@
 # Implementation flow of cic, included by the top Makefile
 
-BUILD_DIR ?= build/cic
+# Outline: wide for the base and its production ECO (cic, cic_eco), tall for
+# the derivative (cic_tall). It picks the build folder, the constraints and
+# the floorplan settings below.
+OUTLINE ?= wide
+ifeq ($(OUTLINE),wide)
+  REVISION := cic
+else ifeq ($(OUTLINE),tall)
+  REVISION := cic_tall
+else
+  $(error OUTLINE is wide or tall, not $(OUTLINE))
+endif
+BUILD_DIR ?= build/$(REVISION)
 THREADS ?= 8
 
 # Sketch rows: the default in the RTL, which sign-off elaborates as well.
@@ -14,10 +25,10 @@ ifneq ($(SKETCH_ROWS),$(RTL_SKETCH_ROWS))
   $(warning SKETCH_ROWS=$(SKETCH_ROWS) overrides the RTL default of $(RTL_SKETCH_ROWS): a trial build)
 endif
 
-export BUILD_DIR THREADS SKETCH_ROWS RTL_SKETCH_ROWS
+export OUTLINE REVISION BUILD_DIR THREADS SKETCH_ROWS RTL_SKETCH_ROWS
 export FLOW_DIR := flow
-export SDC_FUNC := constraints/cic_func.sdc
-export SDC_SHIFT := constraints/cic_shift.sdc
+export SDC_FUNC := constraints/$(REVISION)_func.sdc
+export SDC_SHIFT := constraints/$(REVISION)_shift.sdc
 
 # Design sources, from design.json once it exists
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),rtl/cic_pkg.sv $(filter-out rtl/cic_pkg.sv,$(wildcard rtl/*.sv)))
@@ -30,10 +41,27 @@ export DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export CLOCK_PERIOD_PS := 941
 
 # Floorplan
+# Each outline's core was frozen at its first floorplan (derivations in the
+# plan), so that a new synthesis cannot move what chip integration plans with.
 export UTILIZATION := 0.53
-export ASPECT_RATIO := 1.6
 export CORE_MARGIN := 1.08
-export PASS_STRIP := 20
+ifeq ($(OUTLINE),tall)
+  export ASPECT_RATIO := 0.625
+  export CORE_WIDTH := 129.60
+  export CORE_HEIGHT := 207.36
+else
+  export ASPECT_RATIO := 1.6
+  export CORE_WIDTH := 207.36
+  export CORE_HEIGHT := 129.60
+endif
+# Pass-through strips, kept for the stage flops. The tall core's strips run
+# 207 um, where its stage cells need about 1.1 um of width, so they shrink
+# to give the macro field and the north strip room.
+ifeq ($(OUTLINE),tall)
+  export PASS_STRIP := 8
+else
+  export PASS_STRIP := 20
+endif
 export SKETCH_CHANNEL := 18
 export BAND_ROWS := 4
 export TABLE_CHANNEL := 20
@@ -42,6 +70,10 @@ export MACRO_HALO := 2.0
 export SOUTH_PIN_PITCH := 0.192
 export TAP_DISTANCE := 25
 export TAP_REACH := 25
+# Tall outline: two tiers of two sketch pairs under the north strip, then the
+# table pair by the decision logic, each tier TIER_GAP under the one above
+export TIER_GAP := 10
+export SOUTH_STRIP := 30
 
 # Power grid
 # M8 straps fill every gap between two rails, so 0.144 um is their widest
@@ -61,9 +93,21 @@ export MACRO_STACK_PITCH := 1.08
 # missed the M9 strap over the bank by 0.1 um.
 export BUMP_PITCH := 40
 export BUMP_PAD := 16
-export BUMP_X0 := 25.1
-export BUMP_Y0 := 1.6
-export POWER_SOURCES := flow/cic_power_sources.toml
+ifeq ($(OUTLINE),tall)
+  export BUMP_X0 := 25.88
+  export BUMP_Y0 := 4.76
+else
+  export BUMP_X0 := 25.1
+  export BUMP_Y0 := 1.6
+endif
+export POWER_SOURCES := flow/power_sources_$(OUTLINE).toml
+
+# Macro clock lead at FF, the clock check's floor. The derivative carries the
+# production hold uncertainty (10 ps) from its first placement, so a macro
+# pin fed by a bare scan flop needs 50 + 10 + 8 (flow margin) - 26.6 = 41.4 ps.
+ifeq ($(OUTLINE),tall)
+  export CLOCK_CHECK_LEAD_FF_PS := 42
+endif
 
 # Routing
 export MIN_ROUTING_LAYER := M2
@@ -127,7 +171,7 @@ rtl-rows:
 # CI gate: constraints in both modes, macros, supply pins, then the floorplan
 ci-place: rtl-rows $(BUILD_DIR)/4_place.odb
 	for mode in func shift; do \
-	  SDC_MODE=constraints/cic_$$mode.sdc $(OPENROAD) flow/ci_checks.tcl > $(LOGS)/ci_$$mode.log 2>&1 \
+	  SDC_MODE=constraints/$(REVISION)_$$mode.sdc $(OPENROAD) flow/ci_checks.tcl > $(LOGS)/ci_$$mode.log 2>&1 \
 	    || { grep -E 'FAIL|ERROR|Warning' $(LOGS)/ci_$$mode.log | head -40; exit 1; }; \
 	  if grep -E "^\\[WARNING STA-[0-9]+\\] .*'[^']*' not found" $(LOGS)/ci_$$mode.log; then \
 	    echo "constraints name objects that do not exist"; exit 1; fi; \
@@ -142,6 +186,9 @@ check-floorplan: $(BUILD_DIR)/4_place.odb
 # The check must pass the flow's database and fail each bad case in tests/cases
 FLOORPLAN_CASES := floorplan_turned_macro:macro_orientation floorplan_moved_pin:pins floorplan_slvt_heavy:slvt_share \
   $(if $(filter 5,$(SKETCH_ROWS)),floorplan_sunk_north_pair:north_macros floorplan_cell_in_north_halo:halos)
+# The other outline's frozen size and feed points, which the check must refuse
+OTHER_OUTLINE := $(if $(filter tall,$(OUTLINE)),CORE_WIDTH=207.36 CORE_HEIGHT=129.60 ASPECT_RATIO=1.6 POWER_SOURCES=flow/power_sources_wide.toml,\
+  CORE_WIDTH=129.60 CORE_HEIGHT=207.36 ASPECT_RATIO=0.625 POWER_SOURCES=flow/power_sources_tall.toml)
 check-floorplan-selftest: $(BUILD_DIR)/4_place.odb
 	@mkdir -p $(BUILD_DIR)/selftest
 	@passed=0; failed=0; \
@@ -159,4 +206,10 @@ check-floorplan-selftest: $(BUILD_DIR)/4_place.odb
 	    echo "PASS $$name refused by $$check"; passed=$$((passed + 1)); \
 	  else echo "FAIL $$name not refused by $$check"; failed=$$((failed + 1)); fi; \
 	done; \
+	if ! env $(OTHER_OUTLINE) CHECK_DB=$(BUILD_DIR)/4_place.odb CHECK_CHAINS=$(BUILD_DIR)/scan_chains.txt \
+	    $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/selftest/other_outline.log 2>&1 \
+	    && grep -q "^FAIL outline:" $(BUILD_DIR)/selftest/other_outline.log \
+	    && grep -q "^FAIL feed_points:" $(BUILD_DIR)/selftest/other_outline.log; then \
+	  echo "PASS other outline's size and feed points refused by outline and feed_points"; passed=$$((passed + 1)); \
+	else echo "FAIL other outline's size or feed points not refused"; failed=$$((failed + 1)); fi; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0

@@ -1,4 +1,4 @@
-# Hand-off views of both revisions of cic, written from their final databases, included by the top Makefile after flow/prod.mk
+# Hand-off views of each revision of cic, written from their final databases, included by the top Makefile after flow/prod.mk
 
 VIEWS_THREADS ?= $(BACKEND_THREADS)
 VIEWS_CORNERS := SS TT FF
@@ -14,9 +14,13 @@ VIEW_NAMES := $(if $(filter extract,$(VIEWS_PARASITICS)),cic.gds) cic.lef \
   $(foreach corner,$(VIEWS_CORNERS),cic_$(corner).lib cic_$(corner).spef) \
   cic.v cic_func.sdc cic_shift.sdc cic_pins.csv cic_scan_chains.txt
 
-.PHONY: views views-cic views-cic_eco views-check views-check-selftest
+# The wide outline's make writes the base's and the production ECO's views,
+# the tall outline's (make tall-views) the derivative's
+VIEW_REVISIONS := $(REVISION):$(BUILD_DIR) $(if $(filter wide,$(OUTLINE)),cic_eco:$(PROD_DIR))
 
-views: views-cic views-cic_eco
+.PHONY: views views-check views-check-selftest
+
+views: $(foreach revision,$(VIEW_REVISIONS),views-$(firstword $(subst :, ,$(revision))))
 
 # Views of one revision: $(1) its build folder, $(2) its name, which is also
 # the stem of its constraint files. Each kind is written in a session of
@@ -64,13 +68,12 @@ $(1)/views/cic_scan_chains.txt: $(1)/scan_chains.txt
 	cp $$< $$@
 endef
 
-$(eval $(call REVISION_VIEWS,$(BUILD_DIR),cic))
-$(eval $(call REVISION_VIEWS,$(PROD_DIR),cic_eco))
+$(foreach revision,$(VIEW_REVISIONS),$(eval $(call REVISION_VIEWS,$(lastword $(subst :, ,$(revision))),$(firstword $(subst :, ,$(revision))))))
 
 # Read each view back: OpenROAD reads the abstract, the netlist and both
 # constraint files, and OpenSTA each timing model with the functional SDC
 views-check: views
-	@for revision in cic:$(BUILD_DIR) cic_eco:$(PROD_DIR); do \
+	@for revision in $(VIEW_REVISIONS); do \
 	  VIEWS_DIR=$${revision#*:}/views VIEWS_REVISION=$${revision%%:*} \
 	    $(OPENROAD) flow/views_check.tcl || exit 1; \
 	done

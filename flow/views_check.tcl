@@ -9,7 +9,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set corners {SS TT FF}
 
 # Values that the revision's constraints must carry: hold uncertainty and maximum transition (ps)
-set expected [dict get {cic {5 120} cic_eco {10 90}} $revision]
+set expected [dict get {cic {5 120} cic_eco {10 90} cic_tall {10 90}} $revision]
 
 # Driver
 if {![info exists ::env(VIEWS_CHECK_STEP)]} {

@@ -23,10 +23,31 @@ proc um {value} {
 }
 
 # Outline and utilization
+# The core must be its outline's frozen size, so a derivative built in the
+# other outline (of the same area) fails here.
 set width [um [$core dx]]
 set height [um [$core dy]]
-check aspect [expr {abs($width / $height - $::env(ASPECT_RATIO)) < 0.02}] \
-  [format "core %.2f x %.2f um, %.3f" $width $height [expr {$width / $height}]]
+set ratio [expr {$width / $height}]
+check outline [expr {abs($width / $::env(CORE_WIDTH) - 1) <= 0.01 && abs($height / $::env(CORE_HEIGHT) - 1) <= 0.01 &&
+    abs($ratio / $::env(ASPECT_RATIO) - 1) <= 0.01}] \
+  [format "core %.2f x %.2f um (%.3f), %s outline %.2f x %.2f um (%.3f)" $width $height $ratio \
+    $::env(OUTLINE) $::env(CORE_WIDTH) $::env(CORE_HEIGHT) $::env(ASPECT_RATIO)]
+
+# Feed points of sign-off's drop analysis, from the outline's own file
+set outside {}
+set points 0
+set channel [open $::env(POWER_SOURCES)]
+while {[gets $channel line] >= 0} {
+  if {[regexp {^\s*\["(\w+)", ([-0-9.]+), ([-0-9.]+)\]} $line -> layer x y]} {
+    incr points
+    if {$x < [um [$die xMin]] || $x > [um [$die xMax]] || $y < [um [$die yMin]] || $y > [um [$die yMax]]} {
+      lappend outside "$layer $x $y"
+    }
+  }
+}
+close $channel
+check feed_points [expr {$points > 0 && [llength $outside] == 0}] \
+  "[llength $outside] of $points points of $::env(POWER_SOURCES) outside the die [lrange $outside 0 2]"
 
 set cell_area 0
 set macros {}
@@ -80,61 +101,131 @@ foreach inst [concat $tables $stores] expected {MY R0 MY} {
 check macro_orientation [expr {[llength $wrong] == 0}] \
   [expr {[llength $wrong] ? [join $wrong ", "] : "pin edges face their logic"}]
 
-# Band: one height, 18 um channels inside a row, rows back to back. A fifth
-# pair stands apart in the north strip, with its own channel.
-set band_rows [expr {min([llength $banks] / 2, $::env(BAND_ROWS))}]
-set band [lrange $banks 0 [expr {2 * $band_rows - 1}]]
-set north_pair [lrange $banks [expr {2 * $band_rows}] end]
-set problems {}
-for {set index 0} {$index < [llength $band]} {incr index} {
-  set box [[lindex $band $index] getBBox]
-  if {[$box yMin] != [[[lindex $band 0] getBBox] yMin]} {
-    lappend problems "[[lindex $band $index] getName] off the band"
-  }
-  if {$index + 1 < [llength $band]} {
-    set gap [um [expr {[[[lindex $band [expr {$index + 1}]] getBBox] xMin] - [$box xMax]}]]
-    set expected [expr {$index % 2 == 0 ? $::env(SKETCH_CHANNEL) : 0}]
-    if {abs($gap - $expected) > 0.1} {
-      lappend problems [format "gap %.2f um after %s" $gap [[lindex $band $index] getName]]
+if {$::env(OUTLINE) eq "wide"} {
+  # Band: one height, 18 um channels inside a row, rows back to back. A fifth
+  # pair stands apart in the north strip, with its own channel.
+  set band_rows [expr {min([llength $banks] / 2, $::env(BAND_ROWS))}]
+  set band [lrange $banks 0 [expr {2 * $band_rows - 1}]]
+  set north_pair [lrange $banks [expr {2 * $band_rows}] end]
+  set problems {}
+  for {set index 0} {$index < [llength $band]} {incr index} {
+    set box [[lindex $band $index] getBBox]
+    if {[$box yMin] != [[[lindex $band 0] getBBox] yMin]} {
+      lappend problems "[[lindex $band $index] getName] off the band"
+    }
+    if {$index + 1 < [llength $band]} {
+      set gap [um [expr {[[[lindex $band [expr {$index + 1}]] getBBox] xMin] - [$box xMax]}]]
+      set expected [expr {$index % 2 == 0 ? $::env(SKETCH_CHANNEL) : 0}]
+      if {abs($gap - $expected) > 0.1} {
+        lappend problems [format "gap %.2f um after %s" $gap [[lindex $band $index] getName]]
+      }
     }
   }
-}
-if {[llength $north_pair]} {
+  if {[llength $north_pair]} {
+    lassign $north_pair west east
+    set gap [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+    if {[[$west getBBox] yMin] != [[$east getBBox] yMin] || abs($gap - $::env(SKETCH_CHANNEL)) > 0.1} {
+      lappend problems [format "north pair %.2f um apart or not level" $gap]
+    }
+  }
+  check sketch_band [expr {[llength $problems] == 0}] \
+    [expr {[llength $problems] ? [join $problems ", "] : "$band_rows facing pairs back to back, [llength $north_pair] banks in the north strip"}]
+
+  set problems {}
+  foreach inst [concat $tables $north_pair] {
+    if {[um [expr {[$core yMax] - [[$inst getBBox] yMax]}]] > 0.1} {
+      lappend problems "[$inst getName] not at the north edge"
+    }
+  }
+  # The gradient store stands halfway between two bump rows
+  foreach inst $stores {
+    set middle [um [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]]
+    set offset [expr {fmod($middle - $::env(BUMP_Y0), $::env(BUMP_PITCH)) - $::env(BUMP_PITCH) / 2.0}]
+    if {abs($offset) > 0.1} {
+      lappend problems [format "%s %.2f um off the middle between bump rows" [$inst getName] $offset]
+    }
+  }
+  set macro_summary "[expr {[llength $north_pair] ? "table pair and fifth row" : "table pair"}] flush north, gradient store between bump rows, strips clear"
+  if {[[[lindex $tables 0] getBBox] xMin] < [[[lindex $stores 0] getBBox] xMax]} {
+    lappend problems "table banks west of the gradient store"
+  }
+  if {[llength $north_pair]} {
+    set west_gap [um [expr {[[[lindex $north_pair 0] getBBox] xMin] - [[[lindex $stores 0] getBBox] xMax]}]]
+    set east_gap [um [expr {[[[lindex $tables 0] getBBox] xMin] - [[[lindex $north_pair 1] getBBox] xMax]}]]
+    if {min($west_gap, $east_gap) < 2 * $::env(MACRO_HALO) - 0.1} {
+      lappend problems [format "north pair not between the gradient store and the tables (%.2f and %.2f um)" $west_gap $east_gap]
+    }
+    set clearance [um [expr {[[[lindex $north_pair 0] getBBox] yMin] - [[[lindex $band 0] getBBox] yMax]}]]
+    if {$clearance < $::env(BAND_CLEARANCE) - 0.1} {
+      lappend problems [format "north pair %.2f um above the band" $clearance]
+    }
+  }
+} else {
+  # Tall outline: rows 0 to 3 in two tiers of two back-to-back pairs, the
+  # fifth pair flush north, the table pair under the tiers at the east end
+  # of the field, above the south strip
+  set band_rows 4
+  set band [lrange $banks 0 7]
+  set north_pair [lrange $banks 8 end]
+  set problems {}
+  foreach first {0 4} {
+    set tier [lrange $band $first [expr {$first + 3}]]
+    for {set index 0} {$index < 4} {incr index} {
+      set box [[lindex $tier $index] getBBox]
+      if {[$box yMin] != [[[lindex $tier 0] getBBox] yMin]} {
+        lappend problems "[[lindex $tier $index] getName] off its tier"
+      }
+      if {$index < 3} {
+        set gap [um [expr {[[[lindex $tier [expr {$index + 1}]] getBBox] xMin] - [$box xMax]}]]
+        set expected [expr {$index % 2 == 0 ? $::env(SKETCH_CHANNEL) : 0}]
+        if {abs($gap - $expected) > 0.1} {
+          lappend problems [format "gap %.2f um after %s" $gap [[lindex $tier $index] getName]]
+        }
+      }
+    }
+  }
+  set tier_gap [um [expr {[[[lindex $band 0] getBBox] yMin] - [[[lindex $band 4] getBBox] yMax]}]]
+  if {abs($tier_gap - $::env(TIER_GAP)) > 0.3} {
+    lappend problems [format "tiers %.2f um apart" $tier_gap]
+  }
   lassign $north_pair west east
   set gap [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
   if {[[$west getBBox] yMin] != [[$east getBBox] yMin] || abs($gap - $::env(SKETCH_CHANNEL)) > 0.1} {
     lappend problems [format "north pair %.2f um apart or not level" $gap]
   }
-}
-check sketch_band [expr {[llength $problems] == 0}] \
-  [expr {[llength $problems] ? [join $problems ", "] : "$band_rows facing pairs back to back, [llength $north_pair] banks in the north strip"}]
+  check sketch_tiers [expr {[llength $problems] == 0}] \
+    [expr {[llength $problems] ? [join $problems ", "] : "two tiers of two facing pairs back to back, [llength $north_pair] banks in the north strip"}]
 
-set problems {}
-foreach inst [concat $tables $north_pair] {
-  if {[um [expr {[$core yMax] - [[$inst getBBox] yMax]}]] > 0.1} {
-    lappend problems "[$inst getName] not at the north edge"
-  }
-}
-# The gradient store stands halfway between two bump rows
-foreach inst $stores {
-  set middle [um [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]]
-  set offset [expr {fmod($middle - $::env(BUMP_Y0), $::env(BUMP_PITCH)) - $::env(BUMP_PITCH) / 2.0}]
-  if {abs($offset) > 0.1} {
-    lappend problems [format "%s %.2f um off the middle between bump rows" [$inst getName] $offset]
-  }
-}
-if {[[[lindex $tables 0] getBBox] xMin] < [[[lindex $stores 0] getBBox] xMax]} {
-  lappend problems "table banks west of the gradient store"
-}
-if {[llength $north_pair]} {
-  set west_gap [um [expr {[[[lindex $north_pair 0] getBBox] xMin] - [[[lindex $stores 0] getBBox] xMax]}]]
-  set east_gap [um [expr {[[[lindex $tables 0] getBBox] xMin] - [[[lindex $north_pair 1] getBBox] xMax]}]]
-  if {min($west_gap, $east_gap) < 2 * $::env(MACRO_HALO) - 0.1} {
-    lappend problems [format "north pair not between the gradient store and the tables (%.2f and %.2f um)" $west_gap $east_gap]
+  set problems {}
+  foreach inst $north_pair {
+    if {[um [expr {[$core yMax] - [[$inst getBBox] yMax]}]] > 0.1} {
+      lappend problems "[$inst getName] not at the north edge"
+    }
   }
   set clearance [um [expr {[[[lindex $north_pair 0] getBBox] yMin] - [[[lindex $band 0] getBBox] yMax]}]]
-  if {$clearance < $::env(BAND_CLEARANCE) - 0.1} {
-    lappend problems [format "north pair %.2f um above the band" $clearance]
+  if {$clearance < $::env(TIER_GAP) - 0.3} {
+    lappend problems [format "north pair %.2f um above the upper tier" $clearance]
+  }
+  foreach inst $stores {
+    set middle [um [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]]
+    set offset [expr {fmod($middle - $::env(BUMP_Y0), $::env(BUMP_PITCH)) - $::env(BUMP_PITCH) / 2.0}]
+    if {abs($offset) > 0.1} {
+      lappend problems [format "%s %.2f um off the middle between bump rows" [$inst getName] $offset]
+    }
+  }
+  lassign $tables west east
+  set gap [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+  if {[[$west getBBox] yMin] != [[$east getBBox] yMin] || abs($gap - $::env(TABLE_CHANNEL)) > 0.1} {
+    lappend problems [format "table pair %.2f um apart or not level" $gap]
+  }
+  if {abs([um [expr {[$core xMax] - [[$east getBBox] xMax]}]] - $::env(PASS_STRIP) - $::env(MACRO_HALO)) > 0.1} {
+    lappend problems "table pair not at the east end of the field"
+  }
+  set macro_summary "fifth row flush north, gradient store between bump rows, table pair under the tiers, strips clear"
+  set above [um [expr {[[[lindex $band 4] getBBox] yMin] - [[$west getBBox] yMax]}]]
+  set south [um [expr {[[$west getBBox] yMin] - [$core yMin]}]]
+  if {$above < $::env(TIER_GAP) - 0.3 || $south < $::env(SOUTH_STRIP)} {
+    lappend problems [format "table pair %.2f um under the lower tier, %.2f um above the south edge" $above $south]
   }
 }
 foreach inst $macros {
@@ -147,7 +238,7 @@ foreach inst $macros {
   }
 }
 check north_macros [expr {[llength $problems] == 0}] \
-  [expr {[llength $problems] ? [join $problems ", "] : "[expr {[llength $north_pair] ? "table pair and fifth row" : "table pair"}] flush north, gradient store between bump rows, strips clear"}]
+  [expr {[llength $problems] ? [join $problems ", "] : $macro_summary}]
 
 # Keep-outs: no cell inside a macro's halo
 # After routing, fill and the macro clock branch's leaf buffers, which stand

@@ -9,7 +9,8 @@ proc setting {name default} {
   return $default
 }
 
-set database [setting CLOCK_CHECK_DB build/cic/8_final.odb]
+set revision [setting REVISION cic]
+set database [setting CLOCK_CHECK_DB build/$revision/8_final.odb]
 set work [setting CLOCK_CHECK_WORK [file join [file dirname $database] clock_check]]
 set scenes [setting CLOCK_CHECK_SCENES {func/SS func/TT func/FF shift/SS shift/TT shift/FF}]
 set tree_slew_limit [setting CLOCK_CHECK_TREE_SLEW_PS 90]
@@ -88,7 +89,7 @@ read_db $database
 set block [ord::get_db_block]
 
 # Parasitics: sign-off's extraction where it exists, else placement estimates
-set spef [file join [setting CLOCK_CHECK_SPEF_DIR build/signoff/cic/parasitics] $corner.spef]
+set spef [file join [setting CLOCK_CHECK_SPEF_DIR build/signoff/$revision/parasitics] $corner.spef]
 if {[file exists $spef] && [file mtime $spef] >= [file mtime $database]} {
   set divider [lindex [exec grep -m1 DIVIDER $spef] 1]
   sta::set_path_divider $divider
@@ -112,7 +113,7 @@ proc set_max_transition {args} {
   uplevel 1 [list sdc_set_max_transition {*}$args]
 }
 set ::clock_tree_built 1
-read_sdc constraints/cic_$mode.sdc
+read_sdc constraints/${revision}_$mode.sdc
 foreach clock [all_clocks] {
   set_propagated_clock $clock
 }

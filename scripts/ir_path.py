@@ -10,8 +10,11 @@ cut, as the macros' stacks have. What the sum leaves of the reported drop is
 printed as the rest.
 
 usage: ir_path.py IR_DIR NET INSTANCE [SOURCES_TOML]
+
+The feed points default to the outline in OUTLINE (wide or tall), as in the flow.
 """
 import csv
+import os
 import heapq
 import math
 import re
@@ -33,7 +36,8 @@ def main():
     if len(sys.argv) < 4:
         sys.exit(__doc__)
     ir_dir, net, instance = sys.argv[1:4]
-    sources_file = sys.argv[4] if len(sys.argv) > 4 else "flow/cic_power_sources.toml"
+    outline = os.environ.get("OUTLINE", "wide")
+    sources_file = sys.argv[4] if len(sys.argv) > 4 else f"flow/power_sources_{outline}.toml"
     supply = 0.7 if net == "VDD" else 0.0
 
     # Worst pin of the instance

@@ -1,22 +1,23 @@
 #!/usr/bin/env bash
-# Whole sign-off of both revisions: the signoff command on each, our own checks, then the views.
+# Whole sign-off of every configuration: the signoff command on each, our own checks, then the views.
 # An own check that fails is accepted only where signoff/pending lists its key.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 own=build/signoff/own
-cores=${SIGNOFF_CORES:-7}
+configurations=(cic cic_eco cic_tall)
+cores=${SIGNOFF_CORES:-5}
 declare -A pids
 mkdir -p "$own"
 
-# Sign-off of both revisions side by side, each into its own folder
-for name in cic cic_eco; do
+# Sign-off of every configuration side by side, each into its own folder
+for name in "${configurations[@]}"; do
   echo "== signoff run signoff/$name.toml"
   signoff run "signoff/$name.toml" -j "$cores" --out "build/signoff/$name" ${SIGNOFF_ARGS:-} > "$own/signoff_$name.log" 2>&1 &
   pids[$name]=$!
 done
 signoff_failed=0
-for name in cic cic_eco; do
+for name in "${configurations[@]}"; do
   wait "${pids[$name]}"
   status=$?
   verdict=$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|ERROR|PARTIAL)' "$own/signoff_$name.log" | tail -1)
@@ -25,8 +26,10 @@ for name in cic cic_eco; do
 done
 
 # Own checks, each to its own log: the base's, then the production ECO's
-# limits and the base's floorplan and scan shift checks on the ECO
-keys=(scan_shift four_state gating clock_tree floorplan_final eco_changes eco_hold eco_floorplan eco_scan_shift views)
+# limits and the base's floorplan and scan shift checks on the ECO, then
+# the derivative's
+keys=(scan_shift four_state gating clock_tree floorplan_final eco_changes eco_hold eco_floorplan eco_scan_shift views
+  tall_scan_shift tall_clock_tree tall_floorplan tall_views)
 declare -A targets=(
   [scan_shift]=scan-shift-final
   [four_state]=xprop
@@ -38,6 +41,10 @@ declare -A targets=(
   [eco_floorplan]=prod-floorplan
   [eco_scan_shift]=prod-scan-shift
   [views]=views-check
+  [tall_scan_shift]=tall-scan-shift-final
+  [tall_clock_tree]=tall-clock-check
+  [tall_floorplan]=tall-check-final
+  [tall_views]=tall-views-check
 )
 failed=0
 for key in "${keys[@]}"; do
@@ -60,5 +67,5 @@ for key in "${keys[@]}"; do
   fi
 done
 
-echo "signoff: $signoff_failed of 2 runs failed; own checks: $failed failed outside signoff/pending"
+echo "signoff: $signoff_failed of ${#configurations[@]} runs failed; own checks: $failed failed outside signoff/pending"
 [ "$signoff_failed" -eq 0 ] && [ "$failed" -eq 0 ]

@@ -1,5 +1,5 @@
 # Sign-off configuration of the base revision
-include = ["signoff/cic.limits.toml", "signoff/cic_project.toml"]
+include = ["signoff/cic.limits.toml", "signoff/cic_project.toml", "flow/power_sources_wide.toml"]
 
 [vars]
 revision = "cic"

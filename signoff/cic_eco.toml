@@ -1,5 +1,5 @@
 # Sign-off configuration of the production revision, an ECO on the routed base
-include = ["signoff/cic_eco.limits.toml", "signoff/cic_project.toml"]
+include = ["signoff/cic_eco.limits.toml", "signoff/cic_project.toml", "flow/power_sources_wide.toml"]
 
 [vars]
 revision = "cic_eco"

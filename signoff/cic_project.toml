@@ -1,6 +1,6 @@
-# Sign-off settings that the base and production revisions share
-# The including file sets [vars] revision, which picks the constraint files.
-include = ["flow/cic_power_sources.toml"]
+# Sign-off settings that every configuration shares
+# The including file sets [vars] revision, which picks the constraint files,
+# and includes the feed points of its own outline.
 design = "design.json"
 patience = 4
 
