@@ -28,7 +28,17 @@ export PORT_SKEW_PS := 40
 export SLEW_MARGIN := 25
 export CAP_MARGIN := 10
 export SETUP_PASSES := 10
-export HOLD_MARGIN_PS := 8
+# Hold repair before the timing ECO, over the constraints' uncertainty. The
+# base's 8 ps leaves room for the production ECO's extra 5 ps of uncertainty.
+# The derivative carries its 10 ps from the start, so it needs only the
+# placement estimate's error, and the timing ECO's flavour steps then set the
+# final margin (ECO_HOLD_MARGIN_PS) as in the base. At 8 ps its first tree
+# stage took 10,194 hold buffers, 7.21% of the cell area.
+ifeq ($(OUTLINE),tall)
+  export HOLD_MARGIN_PS := 4
+else
+  export HOLD_MARGIN_PS := 8
+endif
 # The production ECO's slew repair keeps the extracted parasitics of the
 # nets that it leaves, so it needs less margin than the stages before. The
 # nets that it takes are those within ECO_SLEW_SELECT_MARGIN of the limit:
