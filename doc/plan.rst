@@ -1039,15 +1039,35 @@ take, are read at the tree stage and kept in the derivative's run record.
 Hold repair and its margin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The flow repairs hold to ``HOLD_MARGIN_PS`` (8 ps) over the constraints'
-uncertainty. With 10 ps from the start, the target is 18 ps, against 13 ps
-in the base. In run N the base's repair at 13 ps gave 7,276 hold buffers and
-sign-off read 4.1 ps of hold slack, 3.9 ps under the flow's margin. The
-derivative's estimate by reading is about 7.1% of the standard-cell area in
-hold buffers, against the limit of 8%, which is thin. The margin stays at
-8 ps for the first run, because sign-off loses about 4 ps against the
-flow's own reading, and a smaller margin would leave the derivative's hold
-within a picosecond of failing. The share is read at the first route.
+The flow repairs hold to ``HOLD_MARGIN_PS`` over the constraints'
+uncertainty. With 10 ps from the start, a margin of 8 ps gives a target of
+18 ps, against 13 ps in the base. In run N the base's repair at 13 ps gave
+7,276 hold buffers and sign-off read 4.1 ps of hold slack, 3.9 ps under the
+flow's margin. The derivative's estimate by reading was about 7.1% of the
+standard-cell area in hold buffers, against the limit of 8%, which is thin.
+
+The derivative's first trial build at 8 ps (tall trial 1, in the
+derivative's run record) confirmed it at its tree stage: 10,194 hold
+buffers, 7.21% of the cell area, before detailed placement and routing add
+their share. The base needs its 8 ps because the production ECO later adds
+5 ps of uncertainty to a routed database; the derivative carries the
+production values from the start, so its margin before the timing ECO need
+only cover the error of the placement estimate against extraction. The
+timing ECO's flavour steps then repair to ``ECO_HOLD_MARGIN_PS`` (5 ps) on
+extracted parasitics, as in the base, and set the final margin: run N's
+timing ECO read +3.9 ps of hold at FF where sign-off read +4.1 ps. The
+derivative therefore repairs to 4 ps before the timing ECO
+(``HOLD_MARGIN_PS`` follows the outline variable in the flow settings).
+At 4 ps (tall trial 2) its tree stage took 7,567 hold buffers (5.45%)
+and read hold at FF at -0.2 ps on the placement estimate, which the timing
+ECO repairs.
+Counted by the kind of sink, 4,775 of the 7,567 drive a scan flop's scan
+input, 1,920 logic, 872 a flop's data input and none a macro pin (the
+base's tree stage of the same commit: 3,839, 1,774 and 736).
+
+With the 4 ps margin the macro lead floor of the last section is
+50 + 10 + 4 - 26.6 = 37.4 ps, and 38.4 ps with the timing ECO's 5 ps. The
+clock check keeps the 42 ps derived for the 8 ps margin, which covers both.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~

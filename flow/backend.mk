@@ -43,11 +43,21 @@ endif
 # nets that it leaves, so it needs less margin than the stages before. The
 # nets that it takes are those within ECO_SLEW_SELECT_MARGIN of the limit:
 # on a net that the ECO leaves, the flow's extraction and sign-off's agree
-# (run M's base, worst pin 98.5 and 98.45 ps at SS), and the routing of new
-# nets beside a flight raised it by 2.0 ps (run M, 86.2 to 88.2 ps). At the
-# repair's own 10%, run M's ECO took 304 nets and added 1,007 buffers.
+# (run M's base, worst pin 98.5 and 98.45 ps at SS; run N, 84.1 and 89.4 ps
+# on both SPEFs), but the new wires beside a flight raise its slew: by
+# 2.0 ps in run M (86.2 to 88.2 ps) and by 5.3 ps in run N
+# (pass_repeater_468/A, 84.1 to 89.4 ps). For a worst slew of 88.0 ps at
+# sign-off, a net left alone must read at most 88.0 - 5.3 = 82.7 ps in the
+# base; 9% (81.9 ps) keeps 0.8 ps beside the larger move. At the repair's
+# own 10%, run M's ECO took 304 nets and added 1,007 buffers.
 export ECO_SLEW_MARGIN := 10
-export ECO_SLEW_SELECT_MARGIN := 4
+export ECO_SLEW_SELECT_MARGIN := 9
+# After its own routing and extraction the ECO reads slew again, and the
+# driver of each net over the limit less ECO_SLEW_ROUTED_MARGIN (87.75 ps)
+# takes the fastest threshold in place, unless the hold slack through it
+# would fall under ECO_ROUTED_SWAP_HOLD_PS (flow/prod_eco.tcl)
+export ECO_SLEW_ROUTED_MARGIN := 2.5
+export ECO_ROUTED_SWAP_HOLD_PS := 2
 # The production ECO's hold repair reads its own estimate before it routes.
 # Run M read +5.0 ps at FF there, at a target of 5 ps, and +3.2 ps after the
 # route, as sign-off did, so a target of 3 ps keeps about 1 ps. The 5 ps

@@ -368,3 +368,94 @@ proc swap_slew_drivers {scene margin kept families} {
   }
   return $swapped
 }
+
+# Cells that the ECO keeps: the registers, the macros and every driver of a
+# clock net (the tree and its gates), each once
+proc eco_kept_cells {} {
+  set block [ord::get_db_block]
+  set kept {}
+  foreach cell [all_registers -cells] {
+    lappend kept [sta::sta_to_db_inst $cell]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend kept $inst
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        lappend kept $inst
+        break
+      }
+    }
+  }
+  return [lsort -unique $kept]
+}
+
+# Mends, on the routed and extracted database, the nets over the slew limit
+# less a margin in percent at a scene: each driver that is not kept takes
+# the fastest threshold of its footprint in place, and takes its master back
+# if the worst hold slack through its output falls under hold_floor_ps.
+# Writes every pin over the target before and after, and each driver's
+# outcome, to file_name, and warns for each pin still over the target.
+proc mend_routed_slew {scene margin kept families hold_floor_ps file_name} {
+  set skip {}
+  foreach inst $kept {
+    dict set skip [$inst getName] 1
+  }
+  set allowed {}
+  dict for {family list} $families {
+    foreach master $list {
+      dict set allowed [$master getName] $master
+    }
+  }
+  set file [open $file_name w]
+  set before [slew_violators $scene $margin]
+  puts $file "[llength $before] pins over the slew limit less $margin% at $scene after the ECO's routing"
+  foreach pin $before {
+    puts $file [format "  %-60s %s ps" $pin [get_property [get_pins $pin] slew_max]]
+  }
+  set swapped 0
+  set reverted 0
+  dict for {name net} [slew_violating_nets $scene $margin] {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      set driver [$iterm getInst]
+      set master [$driver getMaster]
+      set fast [master_footprint [$master getName]]_ASAP7_75t_SL
+      if {[dict exists $skip [$driver getName]]} {
+        puts $file "$name: driver [$driver getName] is kept"
+        continue
+      }
+      if {$fast eq [$master getName] || ![dict exists $allowed $fast]} {
+        puts $file "$name: driver [$driver getName] [$master getName] has no faster threshold"
+        continue
+      }
+      $driver swapMaster [dict get $allowed $fast]
+      set pin [get_pins -quiet "[get_full_name [sta::db_inst_to_sta $driver]]/[[$iterm getMTerm] getName]"]
+      # The timer gives a pin's slack in the user's unit (ps)
+      set hold [expr {[llength $pin] == 1 ? [get_property $pin slack_min] : "INF"}]
+      if {[string is double -strict $hold] && $hold < $hold_floor_ps} {
+        $driver swapMaster $master
+        incr reverted
+        puts $file [format "%s: driver %s kept %s, hold %.1f ps at %s" $name [$driver getName] \
+          [$master getName] $hold $fast]
+      } else {
+        incr swapped
+        puts $file "$name: driver [$driver getName] [$master getName] -> $fast"
+      }
+    }
+  }
+  set after [slew_violators $scene $margin]
+  puts $file "$swapped drivers swapped, $reverted kept for hold; [llength $after] pins left over the target"
+  foreach pin $after {
+    set slew [get_property [get_pins $pin] slew_max]
+    puts $file [format "  %-60s %s ps" $pin $slew]
+    utl::warn FLW 137 "$pin at $slew ps after the ECO, over the slew limit less $margin%"
+  }
+  close $file
+  utl::info FLW 136 "[llength $before] pins over the routed slew target, $swapped drivers swapped, $reverted kept for hold, [llength $after] left"
+}
