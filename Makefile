@@ -85,7 +85,7 @@ check-final: $(BUILD_DIR)/8_final.odb
 # check of each revision (run after make signoff)
 .PHONY: power-breakdown
 power-breakdown:
-	for name in cic cic_eco; do \
+	for name in cic cic_eco cic_tall; do \
 	  POWER_DB=build/$$name/8_final.odb POWER_TABLE=build/signoff/$$name/power/instances.tsv \
 	    POWER_ACTIVITY=build/signoff/$$name/activity/activity.tcl POWER_OUT=build/$$name/reports/power_breakdown.txt \
 	    $(OPENROAD) scripts/power_breakdown.tcl > build/$$name/logs/power_breakdown.log 2>&1 \

@@ -11,6 +11,10 @@ export CLOCK_GATE_CELL := ICGx3_ASAP7_75t_L
 export MACRO_CLOCK_GATE_CELL := ICGx5_ASAP7_75t_L
 export MACRO_CLOCK_VT := L
 export MACRO_LEAD_PS := 120
+# Quarter drivers of the macro clock beyond this distance from its root take
+# a repeater. The base's farthest stands 84 um away; the derivative's lower
+# tier 104 and 123 um, whose inputs read 91.7 and 101.5 ps at SS.
+export MACRO_CLOCK_REACH_UM := 100
 
 # Repair
 export ECO_SETUP_MARGIN_PS := 5

@@ -394,7 +394,13 @@ dict for {inst points} $macro_points {
 }
 
 # Root and quarter drivers
+# A quarter driver farther than MACRO_CLOCK_REACH_UM from the root hangs on
+# a repeater halfway to the far drivers' mean, since the root's star of
+# wires then gives their inputs over 90 ps of slew at SS.
 set root_net [clock_buffer macro_clock_root BUFx16f_ASAP7_75t_$::env(MACRO_CLOCK_VT) $clock_pin ""]
+set reach [expr {$::env(MACRO_CLOCK_REACH_UM) * $dbu}]
+set places {}
+set far {}
 dict for {group members} $groups {
   if {![llength $members]} {
     continue
@@ -403,7 +409,26 @@ dict for {group members} $groups {
   foreach member $members {
     lappend points [lrange $member 1 2]
   }
-  set net [clock_buffer macro_clock_$group $branch_master [mean_point $points] $root_net]
+  set place [mean_point $points]
+  dict set places $group $place
+  if {abs([lindex $place 0] - [lindex $clock_pin 0]) + abs([lindex $place 1] - [lindex $clock_pin 1]) > $reach} {
+    lappend far $place
+  }
+}
+set far_net $root_net
+if {[llength $far]} {
+  lassign [mean_point $far] x y
+  set halfway [list [expr {([lindex $clock_pin 0] + $x) / 2}] [expr {([lindex $clock_pin 1] + $y) / 2}]]
+  set far_net [clock_buffer macro_clock_repeater $branch_master $halfway $root_net]
+  utl::info FLW 69 "[llength $far] macro clock quarters beyond $::env(MACRO_CLOCK_REACH_UM) um of the root, through a repeater"
+}
+dict for {group members} $groups {
+  if {![llength $members]} {
+    continue
+  }
+  set place [dict get $places $group]
+  set input [expr {abs([lindex $place 0] - [lindex $clock_pin 0]) + abs([lindex $place 1] - [lindex $clock_pin 1]) > $reach ? $far_net : $root_net}]
+  set net [clock_buffer macro_clock_$group $branch_master $place $input]
   foreach member $members {
     set iterm [lindex $member 0]
     $iterm disconnect

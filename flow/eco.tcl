@@ -316,9 +316,21 @@ proc swap_along_paths {min_max corner margin {select 0} {to {}}} {
           continue
         }
         set other_before [sta::worst_slack_cmd $other]
+        set hold_before [dict create]
+        if {$min_max eq "min"} {
+          foreach scene {slow fast} {
+            dict set hold_before $scene [sta::worst_slack_scene $scene min]
+          }
+        }
         $inst swapMaster $new
-        if {[get_property $pin slack_$min_max] <= $slack
-            || [sta::worst_slack_cmd $other] < min(0, $other_before)} {
+        set worse [expr {[get_property $pin slack_$min_max] <= $slack
+          || [sta::worst_slack_cmd $other] < min(0, $other_before)}]
+        dict for {scene before} $hold_before {
+          if {[sta::worst_slack_scene $scene min] < min(0, $before)} {
+            set worse 1
+          }
+        }
+        if {$worse} {
           $inst swapMaster $old
           continue
         }
@@ -338,8 +350,13 @@ set margin $::env(ECO_OUTPUT_MARGIN_PS)
 utl::info FLW 111 "[swap_along_paths max slow $margin $margin [all_outputs]] setup swaps on output paths"
 # Hold paths under the margin are taken too, not only failing ones, so that
 # the production revision's 10 ps of uncertainty finds fewer of them.
+# Both corners: the flops' step to a slower flavour raises their hold time,
+# and a capturing flop behind an SRAM read, whose one typical view gives the
+# same clock-to-output at SS as at FF, then misses hold at SS first. Neither
+# corner's worst hold may fall below zero for the other's swaps.
 set margin $::env(ECO_HOLD_MARGIN_PS)
-utl::info FLW 110 "[swap_along_paths min fast $margin $margin] hold swaps"
+utl::info FLW 110 "[swap_along_paths min fast $margin $margin] hold swaps at FF"
+utl::info FLW 115 "[swap_along_paths min slow $margin $margin] hold swaps at SS"
 
 # Only flavours changed: any other change would need legalization
 set swapped {}
