@@ -211,6 +211,28 @@ if {$::env(OUTLINE) eq "wide"} {
   }
 
   set table_y [expr {floor(($tier_y - $gap - $table_height - $core_y0) / $row_height) * $row_height + $core_y0}]
+
+  # Supply straps at the table's edges
+  # The M8 strap on the table's bottom supply bar (VSS) reaches 0.096 um
+  # below the macro, and the one on its top bar (VDD) 0.048 um above. The
+  # grid keeps a core strap that stops short of the macro, and at 35.328 um
+  # such a strap of VDD met the bottom one (a VDD to VSS short). The pair is
+  # lowered on the macro grid until the core strap at each edge runs into the
+  # macro, where the grid leaves it out, and the next one clears the 40 nm
+  # spacing of M8: the bottom edge 0.073 to 0.207 um and the top edge 0.063
+  # to 0.245 um above a rail.
+  set table_y [expr {floor($table_y / 0.048 + 1e-6) * 0.048}]
+  for {set step 0} {$step < 8} {incr step} {
+    set bottom [expr {fmod($table_y - $core_y0 + 1e-6, $row_height)}]
+    set top [expr {fmod($table_y + $table_height - $core_y0 + 1e-6, $row_height)}]
+    if {$bottom >= 0.073 && $bottom < 0.207 && $top > 0.063 && $top <= 0.245} {
+      break
+    }
+    set table_y [expr {$table_y - 0.048}]
+  }
+  if {$step == 8} {
+    utl::error FLW 16 "no table position clears the core straps"
+  }
   set table_east_x [expr {$field_x1 - $table_width}]
   set table_west_x [expr {$table_east_x - $::env(TABLE_CHANNEL) - $table_width}]
   if {$table_y < $core_y0 + $::env(SOUTH_STRIP)} {

@@ -207,6 +207,63 @@ proc stack_pads_to_bars {} {
 }
 stack_pads_to_bars
 
+# M8 of the two nets keeps its spacing
+# pdngen leaves a core strap that stops just short of a macro, and the
+# macros' own straps above reach past their edges, so the two can meet.
+proc m8_shapes {net} {
+  set m8 [[ord::get_db_tech] findLayer M8]
+  set shapes {}
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia]} {
+        if {[$sbox getTechLayer] eq $m8} {
+          lappend shapes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+        continue
+      }
+      lassign [$sbox getViaXY] x y
+      set via [$sbox getBlockVia]
+      set boxes [expr {$via ne "NULL" ? [$via getBoxes] : [[$sbox getTechVia] getBoxes]}]
+      foreach box $boxes {
+        if {[$box getTechLayer] eq $m8} {
+          lappend shapes [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+            [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+        }
+      }
+    }
+  }
+  return $shapes
+}
+set spacing [ord::microns_to_dbu 0.040]
+set bin [ord::microns_to_dbu 0.270]
+set vss_bins {}
+foreach shape [m8_shapes [$block findNet VSS]] {
+  lassign $shape x0 y0 x1 y1
+  for {set row [expr {($y0 - $spacing) / $bin}]} {$row <= ($y1 + $spacing) / $bin} {incr row} {
+    dict lappend vss_bins $row $shape
+  }
+}
+set conflicts {}
+foreach shape [m8_shapes [$block findNet VDD]] {
+  lassign $shape x0 y0 x1 y1
+  for {set row [expr {$y0 / $bin}]} {$row <= $y1 / $bin} {incr row} {
+    if {![dict exists $vss_bins $row]} {
+      continue
+    }
+    foreach other [dict get $vss_bins $row] {
+      lassign $other u0 v0 u1 v1
+      if {$u0 < $x1 + $spacing && $u1 > $x0 - $spacing && $v0 < $y1 + $spacing && $v1 > $y0 - $spacing} {
+        lappend conflicts [format "(%.3f %.3f)" [expr {max($x0, $u0) / 1e3}] [expr {max($y0, $v0) / 1e3}]]
+      }
+    }
+  }
+}
+set conflicts [lsort -unique $conflicts]
+if {[llength $conflicts]} {
+  write_db $build/3_pdn_failed.odb
+  utl::error FLW 17 "[llength $conflicts] places where M8 of VDD and VSS come within 40 nm, first at [lrange $conflicts 0 4] um"
+}
+
 # Every supply pin must reach the straps
 write_db $build/3_pdn.odb
 if {[catch {check_power_grid -net VDD; check_power_grid -net VSS} message]} {

@@ -70,6 +70,17 @@ if {$block eq "NULL"} {
   fail "$database holds no block"
 }
 
+# A database before the tree stage holds no hold buffers and no tree
+set named 0
+foreach inst [$block getInsts] {
+  if {[regexp {^hold\d+$} [$inst getName]]} {
+    incr named
+  }
+}
+if {!$named} {
+  fail "$database holds no hold buffers (hold<N>)"
+}
+
 # Parasitics
 if {$spef ne ""} {
   foreach corner {slow fast} {
