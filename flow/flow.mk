@@ -158,6 +158,9 @@ power-sources: $(BUILD_DIR)/3_pdn.odb flow/power_sources.tcl
 $(BUILD_DIR)/4_place.odb: $(BUILD_DIR)/3_pdn.odb flow/flow.mk flow/place.tcl flow/pass_through.tcl flow/spares.tcl flow/scan_chains.tcl flow/setup.tcl $(CONSTRAINTS)
 	/usr/bin/time -f '%e s' -o $(LOGS)/4_place.time $(OPENROAD) flow/place.tcl > $(LOGS)/4_place.log 2>&1 || (tail -20 $(LOGS)/4_place.log; false)
 
+# The placement stage stitches the scan chains and writes their list
+$(BUILD_DIR)/scan_chains.txt: $(BUILD_DIR)/4_place.odb ;
+
 # Global route estimate of the placement
 congestion: $(BUILD_DIR)/4_place.odb flow/congestion.tcl
 	$(OPENROAD) flow/congestion.tcl > $(LOGS)/congestion.log 2>&1 || (tail -20 $(LOGS)/congestion.log; false)
