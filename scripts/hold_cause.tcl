@@ -1,14 +1,16 @@
 # Hold buffers of a cic database by unit and kind of sink, and the clock
-# skew at FF of the hold paths that they mend
-# HOLD_DB names the database. HOLD_SPEF names the extracted parasitics of a
-# routed stage; without it the wires are estimated from placement, as the
-# tree stage does. HOLD_TABLE takes one line for every endpoint timed here
-# (the flops' data and scan inputs and every pin that a hold buffer ends
-# on), and HOLD_COMPARE reads such a table of another build and matches
-# its endpoints by name. HOLD_SINCE names an earlier stage's hold-buffer
-# report (report_hold_buffers), and the buffers added since are counted
-# apart. Exits 1 when an input is missing or unreadable.
-# Run by openroad, single-threaded; nothing is written but HOLD_TABLE.
+# skew of the hold paths that they mend, at FF and SS
+# HOLD_DB names the database and HOLD_SPEF the extracted parasitics of a
+# routed stage. Without a SPEF the wires are estimated from placement, as
+# the tree stage does, and every endpoint is timed again with the hold
+# buffers taken out. HOLD_TABLE takes one line per endpoint timed (every
+# flop's data and scan input, and every pin that a chain of hold buffers
+# ends on). HOLD_COMPARE reads such a table of another build and matches
+# its endpoints by name. HOLD_SINCE names an earlier stage's report from
+# report_hold_buffers, and the buffers added since are counted apart.
+# HOLD_SDC and HOLD_MARGIN_PS follow the build (constraints/cic_func.sdc,
+# 8 ps). Exits 1 when an input is missing or unreadable.
+# Run by openroad on one thread. It writes nothing but HOLD_TABLE.
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -70,7 +72,7 @@ if {$block eq "NULL"} {
   fail "$database holds no block"
 }
 
-# A database before the tree stage holds no hold buffers and no tree
+# Hold buffers present
 set named 0
 foreach inst [$block getInsts] {
   if {[regexp {^hold\d+$} [$inst getName]]} {
@@ -98,8 +100,8 @@ if {$spef ne ""} {
 }
 
 # Constraints as the flow reads them after the tree
-# scan_en is left free so that the shift paths are timed, as in
-# read_flow_constraints.
+# scan_en is left free, as in read_flow_constraints, so that the shift
+# paths are timed and counted.
 source [file join $here .. flow backend_common.tcl]
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -111,7 +113,7 @@ puts "INFO $database, parasitics $parasitics"
 puts [format "TIMING setup SS %.1f ps, hold FF %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_scene slow max]] [sta::time_sta_ui [sta::worst_slack_scene fast min]]]
 
-# Registers' clock arrival at FF
+# Registers' clock arrival
 lassign [::clock_arrival::measure clk] name register_pins means
 if {![dict size $means] || ![dict exists $means fast]} {
   fail "clk has no propagated arrival at FF"
@@ -152,7 +154,7 @@ foreach corner {slow fast} {
   puts [format "LEAD macro clock lead at %s %.1f to %.1f ps, mean %.1f" $corner $smallest $largest $lead_mean]
 }
 
-# Hold buffers and the pin that each chain ends on
+# Chains of hold buffers
 proc is_hold_buffer {inst} {
   return [regexp {^hold\d+$} [$inst getName]]
 }
@@ -195,7 +197,7 @@ proc unit_of {name} {
   return top
 }
 
-# The kinds follow scripts/hold_buffers_by_load.tcl, so that both counts agree
+# Kind of sink, as in scripts/hold_buffers_by_load.tcl
 set buffer_sink {}
 set sink_kind {}
 set buffer_count 0
@@ -229,19 +231,15 @@ foreach inst [$block getInsts] {
   dict set buffer_sink [$inst getName] $sink
   dict set sink_kind $sink $kind
 }
-if {!$buffer_count} {
-  fail "$database holds no hold buffers (hold<N>)"
-}
 puts "HOLD total $buffer_count"
 
-# Worst hold path of a pin at a corner, as {endpoint slack launch capture
-# required_less_hold data launch_kind}
+# Worst hold path of a pin
 # The launch is the early arrival at the launching register's or macro's
-# clock pin, or for an input port the reference register's arrival that its
-# zero minimum input delay counts from. The capture is the late arrival at
-# the endpoint's clock pin, before uncertainty and pessimism removal;
-# required_less_hold adds both, so its difference to the launch is the skew
-# that hold sees.
+# clock pin. For an input port it is the reference register's arrival,
+# from which the zero minimum input delay counts. The capture is the late
+# arrival at the endpoint's clock pin, before uncertainty and pessimism
+# removal. The required time less the hold time adds both, so its
+# difference to the launch is the skew that hold sees.
 proc early_clock_arrival {inst corner} {
   set best ""
   foreach pin [get_pins -of_objects $inst] {
@@ -293,7 +291,7 @@ proc worst_hold_path {pin through corner} {
     [expr {$arrival - $launch}] $launch_kind]
 }
 
-# Figures of an endpoint at one corner: slack, skew, hold_skew, data, capture against the mean
+# Slack, skew, hold skew, data delay and capture against the mean
 proc corner_figures {found mean} {
   lassign $found endpoint slack launch capture required data
   return [list $slack [expr {$capture - $launch}] [expr {$required - $launch}] $data [expr {$capture - $mean}]]
@@ -301,8 +299,8 @@ proc corner_figures {found mean} {
 
 # Endpoints of the hold buffers
 # A chain that ends on logic is traced through that pin to its worst
-# endpoint at FF, and that endpoint is timed at SS as well. The flow's hold
-# repair works on both corners, so an endpoint may owe its buffers to SS.
+# endpoint at FF. Every endpoint is timed at SS as well, since the flow's
+# hold repair works on both corners.
 set mean_slow [sta::time_sta_ui [dict get $means slow]]
 set endpoints {}
 set sink_endpoint {}
@@ -394,8 +392,7 @@ if {$since_file ne ""} {
   }
 }
 
-# Every flop's data and scan input, for the skew of the endpoints without
-# hold buffers
+# Flop inputs without hold buffers
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isSequential] || [string match ICG* [$master getName]]} {
@@ -417,10 +414,10 @@ foreach inst [$block getInsts] {
 }
 
 # Hold slack without the hold buffers
-# The buffers are removed in this session only, and nothing is written
-# back, so that every endpoint is timed as the tree stage's hold repair
-# found it. A routed stage's SPEF has no parasitics for the merged nets, so
-# this step is left out there.
+# The buffers are removed in this session only and nothing is written
+# back, so that each endpoint is timed as the tree stage's repair found it.
+# A routed stage's SPEF holds no parasitics for the merged nets, so the
+# step is left out there.
 set target [setting HOLD_MARGIN_PS 8]
 set without {}
 if {$spef eq ""} {
@@ -456,11 +453,11 @@ if {$spef eq ""} {
   }
 }
 
-# Endpoint table
-# A row: endpoint unit kind launch buffers, then slack skew hold_skew data
-# to_mean at FF and the same at SS, the corner that decides the modelled
-# buffers (below), and slack and data at FF and at SS without the hold
-# buffers
+# Endpoint rows
+# Each row holds the endpoint, unit, kind, launch and buffers, then slack,
+# skew, hold_skew, data and to_mean at FF and at SS, the corner that
+# decides the modelled buffers, and the slack and data at FF and at SS
+# without the hold buffers.
 set rows {}
 dict for {endpoint values} $endpoints {
   lassign $values launch_kind fast slow
@@ -473,11 +470,12 @@ dict for {endpoint values} $endpoints {
   set bare [expr {[dict exists $without $endpoint] ? [dict get $without $endpoint] : {- - - -}}]
   lappend rows [list $endpoint [unit_of $endpoint] $kind $launch_kind $buffers {*}$fast {*}$slow - {*}$bare]
 }
+
 # Buffer model
-# One hold buffer's delay at each corner is taken from the buffered
-# endpoints, as their data delay with and without the buffers over the
-# buffers they hold. An endpoint then needs the larger of its two corner
-# deficits over that delay, rounded up. Hold repair works on both corners.
+# A hold buffer's delay at each corner is the buffered endpoints' data
+# delay with the buffers less that without them, over the buffers they
+# hold. An endpoint then needs the larger of its two deficits under the
+# target over that corner's delay, rounded up.
 set delay {fast 0 slow 0}
 set placed 0
 foreach row $rows {
@@ -505,6 +503,13 @@ proc modelled {slack_ff slack_ss} {
   return [expr {$need > 0 ? int(ceil($need)) : 0}]
 }
 
+proc deficit {slack_ff slack_ss} {
+  if {$slack_ff eq "-"} {
+    return 0
+  }
+  return [expr {max(0, $::target - min($slack_ff, $slack_ss))}]
+}
+
 set total 0
 set slow_decides 0
 set decided {}
@@ -524,6 +529,7 @@ if {$placed} {
     [dict get $delay fast] [dict get $delay slow] $total $placed $slow_decides $target]
 }
 
+# Endpoint table
 if {$table_file ne ""} {
   if {[catch {open $table_file w} channel]} {
     fail "cannot write $table_file"
@@ -539,22 +545,14 @@ if {$table_file ne ""} {
   close $channel
 }
 
-
-# Skew of the endpoints, by group
-# skew is capture - launch, hold_skew adds the uncertainty and the
-# pessimism removal, to_mean is the capture against the registers' mean.
-proc deficit {slack_ff slack_ss} {
-  if {$slack_ff eq "-"} {
-    return 0
-  }
-  return [expr {max(0, $::target - min($slack_ff, $slack_ss))}]
-}
-
+# Skew by group
+# skew is capture less launch, and hold_skew adds the uncertainty and the
+# pessimism removal. to_mean is the capture against the registers' mean.
 proc skew_row {label rows} {
   set columns {}
   set buffers 0
   set ports 0
-  set slow_binding 0
+  set slow_decided 0
   set owed 0
   set bare_data {}
   foreach row $rows {
@@ -570,7 +568,7 @@ proc skew_row {label rows} {
       incr ports
     }
     if {[lindex $row 15] eq "SS"} {
-      incr slow_binding
+      incr slow_decided
     }
   }
   lassign [statistics [dict get $columns skew]] count mean spread low middle high
@@ -579,7 +577,7 @@ proc skew_row {label rows} {
     lappend means [lindex [statistics [dict get $columns $name]] 1]
   }
   puts [format "SKEW %-30s endpoints %5d buffers %5d from ports %4d SS decides %4d | FF skew mean %6.1f sd %5.1f p10 %6.1f p50 %6.1f p90 %6.1f hold_skew %6.1f data %6.1f to_mean %6.1f | SS skew %6.1f hold_skew %6.1f | bare data FF %6.1f, deficit %8.1f ps" \
-    $label $count $buffers $ports $slow_binding $mean $spread $low $middle $high {*}$means \
+    $label $count $buffers $ports $slow_decided $mean $spread $low $middle $high {*}$means \
     [lindex [statistics $bare_data] 1] $owed]
 }
 
@@ -595,7 +593,7 @@ foreach key [lsort [dict keys $groups]] {
   skew_row $key [dict get $groups $key]
 }
 
-# Endpoints and hold buffers by skew at FF
+# Endpoints by skew at FF
 set bins {}
 foreach row $rows {
   set bin [expr {min(max(int(floor([lindex $row 6] / 20.0)), -2), 6)}]
@@ -614,7 +612,7 @@ for {set bin -2} {$bin <= 6} {incr bin} {
   puts [format "BIN skew %-14s endpoints %6d buffered %5d hold buffers %5d" $label {*}$values]
 }
 
-# Endpoints matched by name with another build's table
+# Endpoints matched with another build
 if {$compare_file ne ""} {
   set other {}
   set channel [open $compare_file]
@@ -635,8 +633,8 @@ if {$compare_file ne ""} {
     }
     set there [dict get $other $endpoint]
     set state [expr {[lindex $row 4] ? "here" : "-"}][expr {[lindex $there 4] ? "/there" : "/-"}]
-    # The deficit here with the other build's skew: this build's bare
-    # slack with its hold_skew swapped for the other's at each corner
+    # With the other build's skew, this build's bare slack takes the
+    # other's hold_skew in place of its own at each corner
     set owed_here [deficit [lindex $row 16] [lindex $row 18]]
     set owed_there [deficit [lindex $there 16] [lindex $there 18]]
     set owed_swapped 0
