@@ -189,9 +189,12 @@ if {$::env(OUTLINE) eq "wide"} {
   if {$rows != 5} {
     utl::error FLW 10 "the tall floorplan is drawn for five sketch rows, not $rows"
   }
-  place_block $gradient_store $field_x0 $gradient_y MY
+  # The store's centre stands in the first bump column, as in the base: at
+  # the west end of the field, 10.6 um beside it, its VDD drop read 3.23%
+  set gradient_x [expr {max($field_x0, $::env(BUMP_X0) - [$gradient_master getWidth] / 2e3)}]
+  place_block $gradient_store $gradient_x $gradient_y MY
 
-  set free_x0 [expr {$field_x0 + [$gradient_master getWidth] / 1e3 + $halo}]
+  set free_x0 [expr {$gradient_x + [$gradient_master getWidth] / 1e3 + $halo}]
   set x [expr {round(($free_x0 + $field_x1 - $pair_width) / 2 / $site_width) * $site_width}]
   place_pair [lrange $sketch_banks end-1 end] $x [expr {$core_y1 - $bank_height}]
 

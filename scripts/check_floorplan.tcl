@@ -212,6 +212,11 @@ if {$::env(OUTLINE) eq "wide"} {
     if {abs($offset) > 0.1} {
       lappend problems [format "%s %.2f um off the middle between bump rows" [$inst getName] $offset]
     }
+    set centre [um [expr {([[$inst getBBox] xMin] + [[$inst getBBox] xMax]) / 2}]]
+    set column [expr {fmod($centre - $::env(BUMP_X0) + $::env(BUMP_PITCH) / 2.0, $::env(BUMP_PITCH)) - $::env(BUMP_PITCH) / 2.0}]
+    if {abs($column) > 0.5} {
+      lappend problems [format "%s %.2f um beside its bump column" [$inst getName] $column]
+    }
   }
   lassign $tables west east
   set gap [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
