@@ -337,7 +337,8 @@ Tall derivative
 The derivative's floorplan and grid were worked through against the
 requirements and the plan before the first run, T1 to T3 on the first
 draft, T4 to T10 on the plan's section for the derivative by one reviewer
-who had no part in it and read only the requirements and the plan.
+who had no part in it and read only the requirements and the plan. T11 to
+T14 are what the first full build's sign-off (run O) found.
 
 .. list-table::
    :header-rows: 1
@@ -466,3 +467,42 @@ who had no part in it and read only the requirements and the plan.
        the same script.
      - The plan's section; the scan chain file and the pins check of
        ``cic_tall``.
+   * - T11
+     - Found by run O's sign-off (``lvs``, ``routing``): one VDD to VSS
+       short on M8 under the table pair's bottom edge. The macro's own
+       strap on its bottom VSS bar reaches 0.096 um below the macro, and a
+       core VDD strap that stopped 21 nm short of the macro stayed in the
+       grid.
+     - high
+     - Fixed. The table pair stands where the core strap at each of its
+       edges runs into the macro (35.184 um), and the power grid stage
+       fails on M8 of the two nets within 40 nm (it refused run O's grid).
+     - The ``lvs`` and ``routing`` sign-off of ``cic_tall`` in the release
+       run.
+   * - T12
+     - Found by run O's sign-off (``ir``): 3.23% of VDD drop at the gradient
+       store, which stood at the west end of the field, 10.6 um beside its
+       bump column.
+     - high
+     - Fixed. The store's centre stands in the column, as in the base, and
+       the floorplan check holds it to 0.5 um of a column (it refused run
+       O's placement).
+     - The ``ir`` sign-off of ``cic_tall`` in the release run.
+   * - T13
+     - Found by run O's sign-off (``electrical``) and clock check: 101.5 and
+       91.7 ps of slew at SS at the inputs of the lower macro clock
+       drivers, 104 and 123 um from the root.
+     - medium
+     - Fixed. A repeater halfway to quarter drivers beyond 100 um of the
+       root. The base's farthest stands 84 um away and takes none.
+     - The ``electrical`` sign-off and the clock check of ``cic_tall``.
+   * - T14
+     - Found by run O's sign-off (``slack``): hold -1.7 ps at SS on 16 SRAM
+       read captures, after the timing ECO's flops took a slower flavour.
+       The ECO's hold swaps looked at FF only.
+     - high
+     - Fixed. The hold swaps run at SS too, and no swap takes either
+       corner's worst hold below zero. In the base no SS endpoint is under
+       the margin, so it takes none.
+     - The ``slack`` sign-off of ``cic_tall``, and the base's timing ECO
+       lines against run N's.

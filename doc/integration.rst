@@ -519,7 +519,8 @@ Hand-off
 --------
 
 ``make views`` writes the views of both revisions from their final
-databases, into ``build/cic/views`` and ``build/cic_eco/views``. Each kind is
+databases, into ``build/cic/views`` and ``build/cic_eco/views``, and
+``make tall-views`` those of the derivative into ``build/cic_tall/views``. Each kind is
 written in a short OpenROAD session of its own, and the file names are the
 same in both folders.
 

@@ -930,11 +930,12 @@ that holds the row's pipeline, and neighbouring pairs abut with their
 pinless edges. The tiers stand ``TIER_GAP`` (10 um) apart, and the upper
 one 10 um under the fifth row.
 
-- North strip. The gradient store stands at the west end of the field
-  (x = 11.08 um), under the depth-update pins, halfway between two bump rows
-  of its column as in the base (centre at y = 184.74 um). The fifth sketch
-  row stands flush north, midway between the gradient store and the east
-  end of the field (x = 53.68 to 88.40 um), with the input registers and
+- North strip. The gradient store stands under the depth-update pins with
+  its centre in the first bump column (x = 21.70 to 30.06 um), halfway
+  between two bump rows of that column as in the base (centre at
+  y = 184.74 um). The fifth sketch row stands flush north, midway between
+  the gradient store and the east end of the field (x = 59.02 to
+  93.74 um), with the input registers and
   the hashes east of it under the descriptor pins, and the gradient logic
   west of it. Above the upper tier that leaves about 3,000 um² of rows for
   the hashes, the gradient monitor and the input register (about 1,900 um²
@@ -945,14 +946,15 @@ one 10 um under the fifth row.
   channels of rows 1, 3 and 4 in the gaps between the tiers, so it no longer
   crosses the pass-through on M6 over the macros.
 - Table. The table pair (2 x 16.72 + 20 = 53.44 um with its compare
-  channel) stands 10 um under the lower tier at the east end of the field
-  (x = 67.24 to 120.68 um), so the lookup, the pending-write compares and
+  channel) stands about 10 um under the lower tier at the east end of the
+  field (x = 67.24 to 120.68 um, y = 35.184 um), so the lookup, the
+  pending-write compares and
   the decision with its one-cycle insert-to-lookup loop sit together
   beside the minimum, just above the output register. Its address comes
   from the hashes in the north strip one cycle ahead. That path has about
   941 - 160 (macro lead) - 28 - 50 (setup) - 55 (skew) = 650 ps for about
   200 um of buffered wire, which takes well under 200 ps at SS. The table
-  pair's bottom is 34.25 um above the south edge.
+  pair's bottom is 34.10 um above the south edge.
 - South strip. The output registers, the message queue and the pause logic
   keep the base's rules. The south pins keep the base's order and pitch
   (``SOUTH_PIN_PITCH``, 0.192 um) under the centre, so the queue's two
@@ -1021,7 +1023,12 @@ in the base. The port registers on the south edge are the farthest group,
 and their arrival must stay within 5% of the period (47.05 ps) of the mean
 arrival at all registers. We read the port skew at the first tree stage.
 The macro clock branch keeps its four drivers, split at the top of the
-lower sketch tier and at the clock pin's x.
+lower sketch tier and at the clock pin's x. The lower pair of drivers
+stands 104 and 123 um from the root at the north edge, against at most
+84 um in the base, so a quarter driver farther than 100 um
+(``MACRO_CLOCK_REACH_UM``) hangs on a repeater halfway between the root and
+the far drivers' mean. Without it, run O read 91.7 and 101.5 ps of slew at
+their inputs at SS.
 
 The derivative carries the production hold uncertainty from its first
 placement. A macro input fed straight by a bare scan flop at FF needs the
@@ -1077,9 +1084,9 @@ gap between rails, the macros' own M8 straps and cut arrays), so only the
 bumps move. The chip places the tall copy so that bump columns fall at
 x = 25.88 + 40i um (i = 0 to 2) and rows at y = 4.76 + 40j um (j = 0 to 5)
 in the block's coordinates, VDD where i + j is even, nine bumps of each
-net. Both are centred on the die. The gradient store stands between a VDD
-bump (y = 164.76 um) and a VSS bump (y = 204.76 um) of the first column,
-20 um from each, and the pads of both reach over its east edge. Every macro
+net. Both are centred on the die. The gradient store stands in the first
+column between a VDD bump (y = 164.76 um) and a VSS bump (y = 204.76 um),
+20 um from each, with its centre under both pads as in the base. Every macro
 has a bump of each net within 30 um of its centre, and no point of the
 core is more than 50 um from a bump of each net. A column at x = 15.26 um,
 right over the gradient store, was weighed too: it leaves the table pair
@@ -1105,6 +1112,46 @@ the tall copy. A copy that is placed off this grid sees the rows move by up
 to 20 um, which can put the gradient store back on one bump and 39 um from
 the other net, as in the base before the store was moved. The integration
 notes state this for both outlines.
+
+What the first build changed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's first full build (run O) met setup (+2.3 ps at SS), the
+port skew, power (108.1 mW), DRC and the bench in sign-off, and failed four
+checks. Each has a fix in the flow, and none touches the base's database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Sign-off in run O
+     - Cause
+     - Fix
+   * - ``lvs`` and ``routing``: one VDD to VSS short on M8 at
+       (104.42, 35.27) um
+     - The table pair's bottom stood 0.228 um above a rail. The M8 strap
+       on its bottom VSS bar reaches 0.096 um below the macro, and the core
+       VDD strap under the edge stopped 21 nm short of the macro, so the
+       grid kept it.
+     - The pair stands at 35.184 um, where the core strap at each edge runs
+       into the macro and is left out, and the next one keeps 51 nm. The
+       power grid stage fails on M8 of the two nets within 40 nm.
+   * - ``ir``: VDD drop 3.23% at the gradient store
+     - The store stood at the west end of the field, 10.6 um beside its
+       bump column.
+     - The store's centre stands in the column (x = 21.70 um); the
+       floorplan check holds it there.
+   * - ``electrical``: slew 101.5 and 91.7 ps at the lower macro clock
+       drivers' inputs
+     - The root's star of wires to the lower tier is 104 to 123 um long.
+     - A repeater halfway to the far drivers.
+   * - ``slack``: hold -1.7 ps at SS on 16 SRAM read captures
+     - The timing ECO's flops step to a slower flavour raised their hold
+       time. The SRAMs' one view gives the same clock-to-output at SS as at
+       FF, so those paths miss at SS first, and the ECO's hold swaps looked
+       at FF only.
+     - The ECO's hold swaps run at SS too, and no swap may take either
+       corner's worst hold below zero.
 
 Spare cells and decaps
 ~~~~~~~~~~~~~~~~~~~~~~
