@@ -358,3 +358,19 @@ record check compares every later run with it.
      - 0
      - router 0, drc and lvs clean
      - SIGNOFF PASS for both; 109.4 / 109.5 mW, logic 41.0 / 41.1 mW; 7,276 hold buffers (5.48%); ECO 336 touched (0.50%), buffers 5.69%; port skew 45.8 ps; worst production slew 89.4 ps
+   * - tall trials 1 and 2, the derivative to the tree stage at hold margins of 8 and 4 ps (tall)
+     - clock tree
+     - -6.1 at 4 ps (flow)
+     - -6.1
+     - -0.2 at FF (flow, placement estimate)
+     - 0 at global route (577,701 um)
+     - not run
+     - 10,194 hold buffers (7.21%) at 8 ps, 7,567 (5.45%) at 4 ps; the logs went with the machine that built them
+   * - run O, the base to GDS, the production ECO with its new slew bound and the derivative to GDS, at db01bd8 to fd2cbc2 (tall)
+     - GDS; sign-off of the derivative only
+     - base +13.9 (flow), production +13.8 (flow), derivative +2.3 (sign-off)
+     - 0
+     - base +4.0, production +3.0 at FF (flow); derivative -1.7 at SS (sign-off)
+     - 0
+     - derivative: router 0, drc clean, one VDD to VSS short (lvs, routing)
+     - base as run N to the digit (7,276 hold buffers); production ECO 241 nets, 1,101 touched (1.46%), no pin over 87.75 ps after its route; derivative failed lvs, routing, ir (3.23% VDD), electrical (101.5 ps), slack (hold at SS); 108.1 mW, port skew met
