@@ -34,7 +34,7 @@ prod-gds: $(PROD_DIR)/8_final.gds
 # that the placement estimate read at 39 ps and extraction at 91.6 (87 at
 # a scale of 2); a pass at 2 on the same base left none over 90 ps.
 PROD_WIRE_SCALES ?= 2
-$(PROD_DIR)/8_final.odb: $(PROD_BASE_DB) flow/prod.mk flow/prod_eco.tcl flow/prod_common.tcl $(BACKEND_SCRIPTS) flow/extraction.tcl $(PROD_CONSTRAINTS)
+$(PROD_DIR)/8_final.odb: $(PROD_BASE_DB) flow/prod.mk flow/prod_eco.tcl flow/prod_slew.tcl flow/prod_common.tcl $(BACKEND_SCRIPTS) flow/extraction.tcl $(PROD_CONSTRAINTS)
 	@mkdir -p $(PROD_LOGS) $(PROD_DIR)/reports $(PROD_DIR)/pass1/logs $(PROD_DIR)/pass1/reports
 	rm -f $@ $(PROD_DIR)/8_eco_repaired.odb $(PROD_LOGS)/8_prod_eco*.log $(PROD_DIR)/pass1/8_final.odb
 	pass=1; base=$(PROD_BASE_DB); \
@@ -50,6 +50,8 @@ $(PROD_DIR)/8_final.odb: $(PROD_BASE_DB) flow/prod.mk flow/prod_eco.tcl flow/pro
 	  done; \
 	  base=$$dir/8_final.odb; pass=$$((pass + 1)); \
 	done
+	THREADS=$(BACKEND_THREADS) BUILD_DIR=$(PROD_DIR) SDC_FUNC=$(PROD_SDC_FUNC) SDC_SHIFT=$(PROD_SDC_SHIFT) \
+	  $(OPENROAD) flow/prod_slew.tcl > $(PROD_LOGS)/8_prod_slew.log 2>&1 || (tail -20 $(PROD_LOGS)/8_prod_slew.log; rm -f $@; false)
 
 $(PROD_DIR)/8_final.def $(PROD_DIR)/8_final.v $(PROD_DIR)/8_final.spef $(PROD_DIR)/reports/eco_touched.txt: $(PROD_DIR)/8_final.odb
 

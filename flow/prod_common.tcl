@@ -458,4 +458,5 @@ proc mend_routed_slew {scene margin kept families hold_floor_ps file_name} {
   }
   close $file
   utl::info FLW 136 "[llength $before] pins over the routed slew target, $swapped drivers swapped, $reverted kept for hold, [llength $after] left"
+  return $swapped
 }

@@ -218,24 +218,17 @@ if {!$attempt} {
 detailed_route_or_clear $reports/eco_route_drc.rpt $build/logs/eco_route_maze.log $log $repaired_db
 check_routed_design $reports/eco_route_drc.rpt $reports/eco_route_antennas.txt
 
-# Extracted timing of the ECO's own routing. Fill cells add no signal wire,
-# so this extraction is also that of the final database.
+# Fill, supplies and views, as in the final stage
+# The views are written before extraction, which reorders the wires in the
+# session: a database written after it lost 13 wires in its DEF and GDS
+# (run P, sign-off lvs). The slew re-read after the ECO's own route
+# (flow/prod_slew.tcl) therefore runs in a session of its own.
+write_final_views $build
+
+# Extracted timing
 extract_flow_parasitics $build/8_final.spef
 set ::clock_tree_built 1
 read_flow_constraints
-report_eco_timing eco_routed
-
-# Slew after the ECO's own routing: the new wires couple into nets that the
-# ECO did not take (run N: pass_repeater_468/A from 84.1 to 89.4 ps). The
-# driver of every net still over the routed target takes the fastest
-# threshold of its footprint in place, which keeps its pins and wires and
-# so the extraction above, unless that costs the hold margin on its pin.
-# What is left is reported and warned, for sign-off to judge.
-mend_routed_slew slow $::env(ECO_SLEW_ROUTED_MARGIN) [eco_kept_cells] [in_place_masters] \
-  $::env(ECO_ROUTED_SWAP_HOLD_PS) $reports/eco_routed_slew.txt
-
-# Fill, supplies and views, as in the final stage
-write_final_views $build
 report_eco_timing eco_after
 report_hold_buffers eco_after
 report_hold_histogram $reports/eco_after_hold.txt
