@@ -418,34 +418,36 @@ proc mend_routed_slew {scene margin kept families hold_floor_ps file_name} {
   }
   set swapped 0
   set reverted 0
-  dict for {name net} [slew_violating_nets $scene $margin] {
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
+  set seen {}
+  foreach violator $before {
+    set net [get_nets -of_objects [get_pins $violator]]
+    foreach driver_pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set driver [sta::sta_to_db_inst [get_cells -of_objects $driver_pin]]
+      set name [$driver getName]
+      if {[dict exists $seen $name]} {
         continue
       }
-      set driver [$iterm getInst]
+      dict set seen $name 1
       set master [$driver getMaster]
       set fast [master_footprint [$master getName]]_ASAP7_75t_SL
-      if {[dict exists $skip [$driver getName]]} {
-        puts $file "$name: driver [$driver getName] is kept"
+      if {[dict exists $skip $name]} {
+        puts $file "$violator: driver $name is kept"
         continue
       }
       if {$fast eq [$master getName] || ![dict exists $allowed $fast]} {
-        puts $file "$name: driver [$driver getName] [$master getName] has no faster threshold"
+        puts $file "$violator: driver $name [$master getName] has no faster threshold"
         continue
       }
       $driver swapMaster [dict get $allowed $fast]
-      set pin [get_pins -quiet "[get_full_name [sta::db_inst_to_sta $driver]]/[[$iterm getMTerm] getName]"]
       # The timer gives a pin's slack in the user's unit (ps)
-      set hold [expr {[llength $pin] == 1 ? [get_property $pin slack_min] : "INF"}]
+      set hold [get_property $driver_pin slack_min]
       if {[string is double -strict $hold] && $hold < $hold_floor_ps} {
         $driver swapMaster $master
         incr reverted
-        puts $file [format "%s: driver %s kept %s, hold %.1f ps at %s" $name [$driver getName] \
-          [$master getName] $hold $fast]
+        puts $file [format "%s: driver %s kept %s, hold %.1f ps at %s" $violator $name [$master getName] $hold $fast]
       } else {
         incr swapped
-        puts $file "$name: driver [$driver getName] [$master getName] -> $fast"
+        puts $file "$violator: driver $name [$master getName] -> $fast"
       }
     }
   }
