@@ -196,6 +196,12 @@ if {$::env(OUTLINE) eq "wide"} {
 
   set free_x0 [expr {$gradient_x + [$gradient_master getWidth] / 1e3 + $halo}]
   set x [expr {round(($free_x0 + $field_x1 - $pair_width) / 2 / $site_width) * $site_width}]
+
+  # The fifth row keeps the phase against the M9 straps that it had at
+  # 53.676 um (run O, both banks under 3% of drop). Midway at 59.022 um
+  # (run P) its east bank's VSS read 7.0%, with every other macro under 2.7%.
+  set phase [expr {$core_x0 + 0.756}]
+  set x [expr {$phase + round(($x - $phase) / $::env(M9_PITCH)) * $::env(M9_PITCH)}]
   place_pair [lrange $sketch_banks end-1 end] $x [expr {$core_y1 - $bank_height}]
 
   set tier_x [expr {round(($field_x0 + $field_x1 - 2 * $pair_width) / 2 / $site_width) * $site_width}]
