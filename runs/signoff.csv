@@ -35,3 +35,21 @@ cic_eco,setup_slack_ns,0.01391
 cic_eco,synth_cells,48144
 cic_eco,timed_endpoints,49364
 cic_eco,wire_length_um,573919
+cic_tall,bench_cycles,7777
+cic_tall,bench_latency_cycles,8
+cic_tall,bench_throughput_permille,984
+cic_tall,bench_workload_end_ns,6611.9
+cic_tall,bench_workload_start_ns,965.9
+cic_tall,cell_area_um2,10293.6
+cic_tall,core_area_um2,26873.9
+cic_tall,die_area_um2,27606.4
+cic_tall,excepted_endpoints,352
+cic_tall,exceptions,7
+cic_tall,hold_slack_ns,0.005072
+cic_tall,max_delays_ns,10.941
+cic_tall,period_ns,0.941
+cic_tall,power_mw,108.19
+cic_tall,setup_slack_ns,0.018811
+cic_tall,synth_cells,48144
+cic_tall,timed_endpoints,49364
+cic_tall,wire_length_um,512167
