@@ -374,3 +374,27 @@ record check compares every later run with it.
      - 0
      - derivative: router 0, drc clean, one VDD to VSS short (lvs, routing)
      - base as run N to the digit (7,276 hold buffers); production ECO 241 nets, 1,101 touched (1.46%), no pin over 87.75 ps after its route; derivative failed lvs, routing, ir (3.23% VDD), electrical (101.5 ps), slack (hold at SS); 108.1 mW, port skew met
+   * - run P, make signoff in a fresh clone at 62327a6: all three configurations, their sign-offs with --record (tall)
+     - GDS of all three; sign-off; stopped before its own checks
+     - base +13.9, production +13.8 (flow), derivative +18.8 (sign-off)
+     - 0
+     - base +4.1, derivative +5.1 at FF (sign-off)
+     - 0
+     - base and derivative: router 0, drc clean, lvs pass; production: 13 wires missing from its GDS (lvs)
+     - base SIGNOFF PASS, as run N to the digit; derivative failed only ir (7.0% VSS at the fifth row's east bank), 108.2 mW, 9,567 hold buffers (6.78%), worst slew 80.8 ps, port skew 38.8 ps
+   * - the production ECO rebuilt on run P's base at ed57a07, its final views ahead of extraction again (tall)
+     - production GDS, sign-off --release
+     - +13.8 (sign-off)
+     - 0
+     - +3.0 at FF, +3.5 at SS (sign-off)
+     - 0
+     - router 0, drc clean, lvs pass
+     - 1,101 instances touched (1.63%), 241 nets, hold buffers and ECO buffers 6.23%; no pin over 87.75 ps after its route, so no driver swapped; SIGNOFF PASS with --release (30 checks); 109.6 mW; worst slew 85.9 ps at SS; port skew 45.5 ps
+   * - run Q, make tall in a fresh clone at 251dcc5, the fifth row on run O's strap phase (tall)
+     - derivative GDS, sign-off --release
+     - not read yet (run Q)
+     - 0
+     - not read yet (run Q)
+     - 0
+     - not read yet (run Q)
+     - not read yet (run Q)

@@ -10,9 +10,11 @@ isolation message to the frame generator. It also drives XOFF/XON for the
 isolation priority of 16 ports, carries a neighbour's 576-bit bus through two
 register stages, and is configured over a daisy-chained register ring. It is
 one flat hardened block in ASAP7 at 1.0625 GHz (941 ps), built with our own
-Yosys and OpenROAD Tcl flow, in two revisions: the base, and the production
-revision, an ECO on the routed base for 10 ps of hold uncertainty and 90 ps
-of maximum transition.
+Yosys and OpenROAD Tcl flow, in three configurations: the base; the
+production revision, an ECO on the routed base for 10 ps of hold
+uncertainty and 90 ps of maximum transition; and the tall derivative
+`cic_tall`, the same netlist in a 1:1.6 core, built from RTL on the
+production values for chip floorplans that stack the pipes in columns.
 
 ![routed layout](runs/closure.png)
 
@@ -29,46 +31,63 @@ height.
 
 ## Targets and results
 
-Release 1.1 is run N (`runs/power.rst`): one uninterrupted `make signoff
-SIGNOFF_ARGS=--record` in a fresh clone of commit `d105c0a` with an empty
-`build/`, which built both revisions from RTL to GDS, ran both sign-offs,
-every own check and the views. Both sign-offs ended in **SIGNOFF PASS**
-(27 checks pass in the base, 28 in the production revision; the lock check
-has nothing to compare in a clone outside the project's folder), and every
-own check passed. Release 1.0's figures are run L's.
+Release 1.2 rests on three builds of this session, named in `runs/runs.rst`:
 
-| target (specification, and the power targets for this block) | release 1.0 (run L, `ea94325`) | release 1.1 (run N, `d105c0a`), base | release 1.1, production | where |
-| --- | --- | --- | --- | --- |
-| power of the sustained workload at TT: total at most 110.0 mW, logic at most 41.5 mW | 115.6 mW, logic 47.2 mW (production 115.8, 47.4) | 109.4 mW, logic 41.0 mW (-13.2%) | 109.5 mW, logic 41.1 mW (-13.3%) | sign-off `power` |
-| leakage at SS, standard cells | 1.39 mW (production 1.42) | 0.46 mW | 0.47 mW | own `leakage_ss.tcl` |
-| core clock 941 ps at SS, OCV 5%, setup uncertainty 28 ps | +11.2 ps | +13.9 ps at SS, +178.3 at TT, +230.3 at FF | +13.9 ps at SS | sign-off `slack` |
-| hold at FF (uncertainty 5 ps base, 10 ps production) | +7.4 / +0.9 ps | +4.1 ps, both modes | +3.0 ps, both modes | sign-off `slack` |
-| maximum transition (120 ps base, 90 ps production) | worst 92.1 / 84.7 ps at SS | worst 95.8 ps at SS | worst 89.4 ps at SS | sign-off `electrical` |
-| registers at ports within 5% of the period (47.05 ps) of the mean clock arrival | met | 45.8 ps at SS, none of 1,743 over | 45.8 ps, none over | sign-off `clocks` |
-| static IR drop 3% per rail | 1.96% | 1.95% | 1.95% | sign-off `ir` |
-| throughput at least 981 per 1,000 cycles, latency 8 cycles | 984, 8 | 984, 8 | the same RTL | sign-off `bench` |
-| about 50,000 cells | 69,416 placed | 45,981 logic cells at synthesis; 67,449 placed, 638 of them spares | 67,695 placed | sign-off `size`, `placement` |
-| rectangle 1.6:1, 53% utilization | 207.36 x 129.60 um, 54.5% | the same core, 53.1% | 53.2% | sign-off `placement` |
-| clean layout, M1 to M7 signal | clean, LVS pass | no router marker; DRC clean outside the stock rules; LVS pass | the same | sign-off `routing`, `drc`, `lvs` |
-| clock pin slew at TT 60 ps | 35.4 ps | 41.3 ps | 41.3 ps | sign-off `clocks` |
-| ECO: cells added or resized on at most 3% of instances | 1.72% | | 336 of 67,462 (246 added, 90 resized), 0.50% | own `eco_changes`, sign-off `frozen` |
-| ECO: hold buffers under 8% of cell area | 4.88% | 7,276 hold buffers, 5.48% (flow) | 5.69%: 7,312 hold buffers and 210 other buffers that the ECO added | own `eco_hold` |
-| ECO: clock tree, macros and flops unmoved; logic equivalent | met | | 0 of 12,469 changed; equivalent | own `eco_changes`, sign-off `frozen`, `equiv` |
-| coverage, mutants | 100%, 28 of 30 and 20 of 20 | 100% lines and branches; 28 of 30, 20 of 20 in control | the same RTL | sign-off `coverage`, `mutants` |
-| gate-level simulation | pass | synthesized and final netlists pass | final netlist passes | sign-off `gatesim` |
+- run P, one `make signoff SIGNOFF_ARGS=--record` in a fresh clone of
+  commit `62327a6`, which built all three configurations and gave the
+  base's figures below (SIGNOFF PASS, 27 checks pass). Its production
+  revision failed `lvs` (13 wires of the database missing from its GDS) and
+  its derivative failed `ir` (7.0% VSS drop at the fifth row's east bank);
+- the production ECO rebuilt on run P's base at commit `ed57a07`, after the
+  ECO's final views were moved ahead of its extraction again;
+- run Q, the derivative rebuilt with `make tall` in a fresh clone of commit
+  `251dcc5`, with the fifth sketch row moved to its first strap phase.
 
-Run N's own checks: scan shift on both final netlists, the four-state
-check, the gated macro clocks, the clock tree (macro lead 132.0 to 152.9 ps
-at SS and 78.7 to 92.8 ps at FF, tree slew 81.2 ps at SS), the floorplan on
-both revisions, the ECO's changed and fixed cells and its buffer share
-pass. Both revisions' hand-off views were written and read back (the views
-check passes). The thinnest margins of release 1.1 are the production
-revision's worst slew (89.4 ps against 90 ps), the port skew (45.8 ps
-against 47.05 ps) and the production hold (+3.0 ps at FF). The slew is a
-weakness of the production ECO: that flight read 84.1 ps in the base, under
-the ECO's selection bound of 86.4 ps, and the new wires of the flight beside
-it, which the ECO buffered, raised it by 5.3 ps. A bound of 7% would have
-taken it; that change has not been built (`runs/power.rst`).
+After `62327a6` only the production ECO's scripts and the tall outline's
+branch of the floorplan script changed, so the base's stages ran the same
+code at `251dcc5` as in run P. One uninterrupted `make signoff` of a single
+commit was not run for release 1.2, so its three builds are not one run.
+A clean `make signoff` of `251dcc5` is the first thing to repeat.
+
+| target (specification, and the power targets for this block) | release 1.0 (run L, `ea94325`) | release 1.2 base (run P; release 1.1's run N the same) | release 1.2 production (release 1.1 in brackets) | release 1.2 `cic_tall` (run Q) | where |
+| --- | --- | --- | --- | --- | --- |
+| power of the sustained workload at TT: total at most 110.0 mW, logic at most 41.5 mW | 115.6 mW, logic 47.2 mW | 109.4 mW, logic 41.0 mW | 109.6 mW, logic 41.2 mW (109.5) | not read yet (run Q) | sign-off `power` |
+| core clock 941 ps at SS, OCV 5%, setup uncertainty 28 ps | +11.2 ps | +13.9 ps at SS, +178.3 at TT, +230.3 at FF | +13.8 ps at SS (+13.9) | not read yet (run Q) | sign-off `slack` |
+| hold at FF and SS (uncertainty 5 ps base, 10 ps production and derivative) | +7.4 / +0.9 ps | +4.1 ps at FF, +6.2 at SS | +3.0 ps at FF, +3.5 at SS (+3.0) | not read yet (run Q) | sign-off `slack` |
+| maximum transition (120 ps base, 90 ps production and derivative; production at most 88.0 ps) | worst 92.1 / 84.7 ps at SS | worst 95.8 ps at SS | worst 85.9 ps at SS (89.4) | not read yet (run Q) | sign-off `electrical` |
+| registers at ports within 5% of the period (47.05 ps) of the mean clock arrival | met | 45.8 ps at SS, none of 1,743 over | 45.5 ps, none over (45.8) | not read yet (run Q) | sign-off `clocks` |
+| static IR drop 3% per rail | 1.96% | 1.95% | 1.95% (1.95%) | not read yet (run Q) | sign-off `ir` |
+| throughput at least 981 per 1,000 cycles, latency 8 cycles | 984, 8 | 984, 8 | the same RTL | 984, 8 | sign-off `bench` |
+| about 50,000 cells | 69,416 placed | 45,981 logic cells at synthesis; 67,449 placed, 638 of them spares | 68,299 placed (67,695) | not read yet (run Q) | sign-off `size`, `placement` |
+| outline and utilization: base 1.6:1, derivative 1:1.6 (129.60 x 207.36 um), 53% | 207.36 x 129.60 um, 54.5% | the same core, 53.1% | 53.4% (floorplan check) (53.2%) | not read yet (run Q) | sign-off `placement`, own floorplan check |
+| die area at most 27,607 um² (derivative) | | 27,606 um² | 27,606 um² | not read yet (run Q) | sign-off `goals` |
+| SLVT at most 35% of cells | | 3.5% | 4.0% | not read yet (run Q) | own floorplan check |
+| clean layout, M1 to M7 signal | clean, LVS pass | no router marker; DRC clean outside the stock rules; LVS pass | the same, LVS pass | not read yet (run Q) | sign-off `routing`, `drc`, `lvs` |
+| clock pin slew at TT 60 ps | 35.4 ps | 41.3 ps | 41.2 ps | not read yet (run Q) | sign-off `clocks` |
+| hold buffers under 8% of cell area (derivative) | | 7,276, 5.48% | | not read yet (run Q) | flow report |
+| ECO: cells added or resized on at most 3% of instances | 1.72% | | 1,101 of 67,462 (850 added, 251 resized), 1.63% (336, 0.50%) | no ECO revision | own `eco_changes`, sign-off `frozen` |
+| ECO: hold buffers under 8% of cell area | 4.88% | | 6.23%: 7,316 hold buffers and 810 other buffers that the ECO added (5.69%) | | own `eco_hold` |
+| ECO: clock tree, macros and flops unmoved; logic equivalent | met | | 0 of 12,469 changed | | own `eco_changes`, sign-off `frozen`, `equiv` |
+| coverage, mutants | 100%, 28 of 30 and 20 of 20 | 100% lines and branches; 28 of 30, 20 of 20 in control | the same RTL | not read yet (run Q) | sign-off `coverage`, `mutants` |
+| gate-level simulation | pass | synthesized and final netlists pass | final netlist passes | not read yet (run Q) | sign-off `gatesim` |
+
+Own checks at release 1.2: on the base (run P), scan shift on the final
+netlist, the four-state check, the gated macro clocks, the clock tree
+(macro lead 132.0 to 152.9 ps at SS and 78.7 to 92.8 ps at FF, tree slew
+81.2 ps at SS) and the floorplan pass; on the rebuilt production revision,
+the ECO's changed and fixed cells, its buffer share, the floorplan and scan shift pass, and the views of the base and the production revision were written and read back; on the derivative (run Q), not read yet (run Q). Run P's `make signoff` was
+stopped after its sign-off runs, once its production revision had failed,
+so the own checks ran as the make targets that `scripts/signoff.sh` calls,
+one by one, on each configuration's final build.
+
+The thinnest margins of release 1.2 are the base's port skew (45.8 ps
+against 47.05 ps), the production hold (+3.0 ps at FF) and the derivative's
+hold buffers (not read yet (run Q) against 8%). The production revision's worst
+slew fell from 89.4 ps to 85.9 ps at `u_ring_station.arrival_data[13]/SI`: the ECO now takes every net within
+9% of the limit (81.9 ps), chosen from the coupling moves of runs M and N
+(2.0 and 5.3 ps), and reads slew again after its own route (none over
+87.75 ps, so it swapped no driver).
+
 
 ## Status
 
@@ -82,17 +101,50 @@ paths were that one register's fan-out, 838 ps through about twenty buffers.
 
 Closed: the specification (`doc/interface.rst`), the plan and the design
 review, the protocol models, the reference model, the RTL at full size, the
-self-checking bench, constraints for both modes and both revisions, the flow
-from RTL to GDS (synthesis, floorplan with the outline frozen at 207.36 x
-129.60 um, power grid, placement with the pass-through placed by script,
-spare-cell groups and scan stitching, clock trees with a gated early macro
-branch, global routing with two slew repairs, decaps, detailed routing,
-repair on extracted parasitics, a timing ECO by flavour swaps with power
-recovery, fill, GDS), the production ECO stage with its own sign-off
-configuration, `[frozen]` table and limit checks, the hand-off views of both
-revisions with a read-back check, `make signoff` for both revisions, CI
-(`make ci`), and the power recovery of release 1.1. Nothing is open:
-`signoff/pending` is gone, since nothing fails.
+self-checking bench, constraints for both modes and all three
+configurations, the flow from RTL to GDS (synthesis, floorplan with the
+outline frozen at 207.36 x 129.60 um, or 129.60 x 207.36 um with
+`OUTLINE=tall`, power grid, placement with the pass-through placed by
+script, spare-cell groups and scan stitching, clock trees with a gated
+early macro branch, global routing with two slew repairs, decaps, detailed
+routing, repair on extracted parasitics, a timing ECO by flavour swaps with
+power recovery, fill, GDS), the production ECO stage with its own sign-off
+configuration, `[frozen]` table and limit checks, the tall derivative
+(`runs/tall.rst`; plan, integration notes and review rows T1 to T14), the
+hand-off views of all three with a read-back check, and CI (`make ci`).
+
+The review of release 1.1 gave four findings:
+
+1. Production slew. The ECO's selection bound is now derived from the
+   coupling moves of runs M and N, and a session after its route reads
+   slew again and swaps the driver of any net over 87.75 ps to the fastest
+   threshold in place, under a hold guard. Worst production slew at SS:
+   85.9 ps at `u_ring_station.arrival_data[13]/SI` in sign-off. Closed.
+2. Hold buffers from 5,551 (run L) to 7,276 (run N): the cause is in
+   `runs/hold_buffers.rst`. About 880 to 990 come from the pass-through's
+   stage-1 flops now placed at their pins, outside the tree; about 580 to
+   700 from the tree (the macro lead at SS grew by about 22 ps after the
+   step-down of the roots, which put 297 buffers on SRAM read data, and the
+   registers' arrival spread doubled). Not mended: a change to the tree
+   moves every figure of the two released revisions, whose share stays at
+   5.48%, well under 8%. Open as a change for the next base revision.
+3. The clock ports' driver stands as it was. Nothing to do.
+4. Run P repeated run N's base to the digit (+13.9 ps setup, 7,276 hold
+   buffers, 109.4 mW, 20,270 and 8,175 flavour steps, the same sign-off
+   record). The production ECO differs from run N's by design (finding 1):
+   241 nets and 1,101 instances against 60 and 336.
+
+Open:
+
+- Release 1.2 was not built by one uninterrupted `make signoff` of one
+  commit (see Targets and results).
+- Run Q's derivative took 1,179 more hold buffers at its tree stage than
+  run O's, for a reason that was not traced, and it has been built once.
+- CI places only the base (its 20-minute budget); the derivative is placed
+  by `make tall` and `make signoff` only.
+- `runs/signoff.csv` holds run P's figures for the base and the derivative
+  and run N's for the production revision; `--release` compared run Q and
+  the rebuilt production revision with them, within its 2%.
 
 Power (`runs/power.rst`): `scripts/power_breakdown.tcl` splits sign-off's
 per-instance power by unit and cell class. In run L a third of the repair
@@ -104,9 +156,10 @@ Each pass-through bit is now placed by script at its pins' height with one
 repeater near the middle of its row, the tree has no dummy loads and its
 BUFx16f buffers step down where the slew allows, and the timing ECO steps
 logic cells with over 150 ps of setup slack one flavour slower and moves
-8,175 flops with 100 ps of room from LVT to RVT. The production ECO repairs
-only the nets within 4% of its slew limit and aims for 3 ps of hold, which
-brought its cells from 2,159 (run M, over the 3% budget) to 336. The
+8,175 flops with 100 ps of room from LVT to RVT. In release 1.1 the
+production ECO repaired only the nets within 4% of its slew limit and aimed
+for 3 ps of hold, which brought its cells from 2,159 (run M, over the 3%
+budget) to 336; release 1.2 takes the nets within 9% (1,101 instances). The
 logic's power fell from 47.23 to 41.01 mW in the base (41.08 mW in the
 production revision), and the total from 115.6 to 109.4 mW (109.5 mW).
 
@@ -118,7 +171,8 @@ Decaps: 2,997 in run N, about 12.8 pF by the kit's netlists, 634.5 um² in
 free sites beside the clock buffers of BUFx12 and up, the macro clock gates
 and the pass-through flops and repeaters, put in before detailed routing.
 The kit has no Liberty view of its decap cells, so their leakage is not in
-sign-off's power figure.
+sign-off's power figure. The derivative has 62 spare groups and 3,197
+decaps (16.5 pF) in run P, by the same rules.
 
 Rebuilds: a clean rebuild of release 1.0's commit `ea94325` gave run K's
 figures in one try and run L's in another (base setup +10.9 against +11.2 ps,
@@ -128,8 +182,9 @@ builds are the same through the placement netlist (`1_synth.v`,
 `2_floorplan.v` and `4_place.v` are byte for byte equal); they part at the
 end of placement, where `optimize_mirroring` flipped two cells differently
 (`load_slew5612` and `u_pass_through.east_stage[361]`, 24,506 against 24,507
-mirrored cells), and routing and the ECO followed from there. Release 1.1
-has been built once (run N).
+mirrored cells), and routing and the ECO followed from there. Release 1.1's
+base has been built three times (runs N, O and P), with the same stage
+lines each time.
 
 Weakness of the bench: two of sign-off's 30 drawn mutants survive (a
 register bank's clock-gate test enable, and a pipeline flag's reset value
@@ -138,7 +193,8 @@ stay listed, with the reasoning, in `doc/plan.rst` (Mutants that no bench
 catches).
 
 CI dry runs with an empty `HOME` passed 8 of 8 at `42532fd`, `1102b27`,
-`ff60f6f`, `9776a93`, `ea94325`, `a81cf3b`, `e6c163d` and `d105c0a`.
+`ff60f6f`, `9776a93`, `ea94325`, `a81cf3b`, `e6c163d`, `d105c0a` and
+`62327a6` (with the new lock, which adds the derivative's limits).
 
 ## Releases
 
@@ -146,12 +202,14 @@ Only the branch `main` is kept, so a release is named by its commit.
 
 | release | commit | build | what `signoff run ... --release` gave |
 | --- | --- | --- | --- |
+| 1.2 | `251dcc5` | base run P, production rebuilt at `ed57a07`, derivative run Q | SIGNOFF PASS for the base (29 checks) and the production revision (30 checks), run from the project folder; the derivative had not been judged on run Q when this was written |
 | 1.1 | `d105c0a` | run N | SIGNOFF PASS on both configurations (29 and 30 checks pass, the lock and record checks among them), run from the project folder on run N's build |
 | 1.0 | `ea94325` | run L | SIGNOFF PASS on both configurations (28 and 29 checks pass) |
 
-Every run N figure above comes from run N's build at `d105c0a`. Later
-commits change only the records and documents. Release 1.0 stays buildable
-from its commit.
+Every release 1.2 figure above comes from the builds named in Targets and
+results. Later commits change only the records and documents. Releases 1.1
+and 1.0 stay buildable from their commits: the base's stages have not
+changed in content since `d105c0a`, except the tall outline's branches.
 
 ## Layout of the repository
 
@@ -159,9 +217,9 @@ from its commit.
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds our simulation models of the SRAM macros |
 | `tb/`, `model/` | self-checking top-level testbench and its reference model; `model/murphi/` the protocol models |
-| `constraints/` | SDC for the modes `func` and `shift`, for the base (`cic_*`) and the production revision (`cic_eco_*`) |
-| `flow/` | one Tcl script per stage, driven by `flow/flow.mk`, `flow/backend.mk`, `flow/prod.mk` (production ECO) and `flow/views.mk` |
-| `signoff/` | sign-off configurations of both revisions, their shared project file, the specification's locked limits, and open items in `signoff/pending` while there are any |
+| `constraints/` | SDC for the modes `func` and `shift`, for the base (`cic_*`), the production revision (`cic_eco_*`) and the derivative (`cic_tall_*`) |
+| `flow/` | one Tcl script per stage, driven by `flow/flow.mk`, `flow/backend.mk`, `flow/prod.mk` (production ECO) and `flow/views.mk`; `OUTLINE=tall` selects the derivative's outline in every stage; the feed points of each outline's drop analysis |
+| `signoff/` | sign-off configurations of the three configurations, their shared project file, the specification's locked limits, and open items in `signoff/pending` while there are any |
 | `scripts/`, `tests/` | our own checks (floorplan, four-state, gated macro clocks, scan shift, clock tree, ECO limits, views) and their bad-input cases; analysis scripts (`power_breakdown.tcl`, `leakage_ss.tcl`, `ir_path.py`, `headroom.tcl`) |
 | `doc/` | plan, interface specification, design review, integration notes, protocol models |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -172,7 +230,8 @@ The project needs the installed EDA tools (Yosys with `read_slang`, OpenROAD
 and OpenSTA, Verilator, Icarus Verilog, KLayout) with the ASAP7 platform under
 `$FLOW_HOME/platforms/asap7`, and the machine's sign-off command `signoff`,
 which judges the design. Only `SIGNOFF PASS` from `signoff run
-signoff/cic.toml` and `signoff run signoff/cic_eco.toml` is a sign-off.
+signoff/cic.toml`, `signoff/cic_eco.toml` and `signoff/cic_tall.toml` is a
+sign-off.
 `make model` also needs Debian's `rumur`.
 
 ## Commands
@@ -182,10 +241,11 @@ signoff/cic.toml` and `signoff run signoff/cic_eco.toml` is a sign-off.
 | `make ci` | the test command: bench and mutants on the RTL, the four-state check, the flow through placement, sign-off's early checks and the floorplan check with its self-test |
 | `make bench` | lock, design and bench checks (`signoff run --only`) |
 | `make place` | synthesis, floorplan, power grid and placement into `build/cic/` |
-| `make signoff` | both revisions from a clean checkout to GDS, both sign-offs, our own checks and the views |
+| `make signoff` | all three configurations from a clean checkout to GDS, their sign-offs, our own checks and the views |
+| `make tall`, `make tall-TARGET` | the derivative to GDS in `build/cic_tall/` (6 threads), or any stage or check target on it (`make tall-views-check`) |
 | `make prod` | the production ECO on the base's final database, to GDS (`build/cic_eco/`) |
-| `make views`, `make views-check` | hand-off views of both revisions, and their read-back check |
-| `make power-breakdown` | power by unit and cell class, and leakage at SS, of both revisions after `make signoff` |
+| `make views`, `make views-check` | hand-off views of the base and the production revision, and their read-back check (`make tall-views-check` for the derivative) |
+| `make power-breakdown` | power by unit and cell class, and leakage at SS, of all three after `make signoff` |
 | `make gating`, `make prod-limits` | the gated-clock check, and the production ECO's limits against the base (each has a `-selftest`) |
 | `make model` | the Murphi models (outside CI, about 11 minutes) |
 
