@@ -338,7 +338,8 @@ The derivative's floorplan and grid were worked through against the
 requirements and the plan before the first run, T1 to T3 on the first
 draft, T4 to T10 on the plan's section for the derivative by one reviewer
 who had no part in it and read only the requirements and the plan. T11 to
-T14 are what the first full build's sign-off (run O) found.
+T14 are what the first full build's sign-off (run O) found, and T15 what
+the second's (run P) found.
 
 .. list-table::
    :header-rows: 1
@@ -506,3 +507,11 @@ T14 are what the first full build's sign-off (run O) found.
        the margin, so it takes none.
      - The ``slack`` sign-off of ``cic_tall``, and the base's timing ECO
        lines against run N's.
+   * - T15
+     - Found by run P's sign-off (``ir``): 7.0% of VSS drop at the fifth
+       row's east bank, after the gradient store's move had shifted the
+       fifth row 5.35 um east of run O's place.
+     - high
+     - Fixed. The fifth row keeps run O's phase against the M9 straps
+       (58.00 um). The cause inside the bank's connection was not traced.
+     - The ``ir`` sign-off of ``cic_tall`` on run Q.

@@ -933,9 +933,10 @@ one 10 um under the fifth row.
 - North strip. The gradient store stands under the depth-update pins with
   its centre in the first bump column (x = 21.70 to 30.06 um), halfway
   between two bump rows of that column as in the base (centre at
-  y = 184.74 um). The fifth sketch row stands flush north, midway between
-  the gradient store and the east end of the field (x = 59.02 to
-  93.74 um), with the input registers and
+  y = 184.74 um). The fifth sketch row stands flush north, about midway
+  between the gradient store and the east end of the field (x = 58.00 to
+  92.72 um, on the M9 strap phase that run O's place had), with the input
+  registers and
   the hashes east of it under the descriptor pins, and the gradient logic
   west of it. Above the upper tier that leaves about 3,000 um² of rows for
   the hashes, the gradient monitor and the input register (about 1,900 um²
@@ -1118,7 +1119,8 @@ What the first build changed
 
 The derivative's first full build (run O) met setup (+2.3 ps at SS), the
 port skew, power (108.1 mW), DRC and the bench in sign-off, and failed four
-checks. Each has a fix in the flow, and none touches the base's database.
+checks, and the second (run P) failed one more. Each has a fix in the flow,
+and none touches the base's database.
 
 .. list-table::
    :header-rows: 1
@@ -1152,6 +1154,14 @@ checks. Each has a fix in the flow, and none touches the base's database.
        at FF only.
      - The ECO's hold swaps run at SS too, and no swap may take either
        corner's worst hold below zero.
+   * - ``ir`` in run P, after the fixes above: VSS drop 7.0% at the fifth
+       row's east bank
+     - With the gradient store in its column, the fifth row stood midway
+       at 59.02 um, 5.35 um east of run O's place. Every other macro read
+       under 2.7%. Why that bank's connection to the straps is weak there
+       was not traced.
+     - The fifth row keeps run O's phase against the 4.32 um M9 strap
+       pitch (58.00 um), which run Q signs off.
 
 Spare cells and decaps
 ~~~~~~~~~~~~~~~~~~~~~~
