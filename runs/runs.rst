@@ -392,9 +392,9 @@ record check compares every later run with it.
      - 1,101 instances touched (1.63%), 241 nets, hold buffers and ECO buffers 6.23%; no pin over 87.75 ps after its route, so no driver swapped; SIGNOFF PASS with --release (30 checks); 109.6 mW; worst slew 85.9 ps at SS; port skew 45.5 ps
    * - run Q, make tall in a fresh clone at 251dcc5, the fifth row on run O's strap phase (tall)
      - derivative GDS, sign-off --release
-     - not read yet (run Q)
+     - +7.1 (sign-off)
      - 0
-     - not read yet (run Q)
+     - +3.7 at FF, +4.9 at SS (sign-off)
      - 0
-     - not read yet (run Q)
-     - not read yet (run Q)
+     - router 0, drc clean, lvs pass
+     - SIGNOFF PASS with --release (29 checks); drop 2.36%; 108.3 mW; 74,062 cells, 9,323 hold buffers (6.62%); worst slew 80.0 ps; port skew 41.0 ps; own clock check fails its tree slew by 0.4 ps on the flow's extraction

@@ -51,38 +51,38 @@ A clean `make signoff` of `251dcc5` is the first thing to repeat.
 
 | target (specification, and the power targets for this block) | release 1.0 (run L, `ea94325`) | release 1.2 base (run P; release 1.1's run N the same) | release 1.2 production (release 1.1 in brackets) | release 1.2 `cic_tall` (run Q) | where |
 | --- | --- | --- | --- | --- | --- |
-| power of the sustained workload at TT: total at most 110.0 mW, logic at most 41.5 mW | 115.6 mW, logic 47.2 mW | 109.4 mW, logic 41.0 mW | 109.6 mW, logic 41.2 mW (109.5) | not read yet (run Q) | sign-off `power` |
-| core clock 941 ps at SS, OCV 5%, setup uncertainty 28 ps | +11.2 ps | +13.9 ps at SS, +178.3 at TT, +230.3 at FF | +13.8 ps at SS (+13.9) | not read yet (run Q) | sign-off `slack` |
-| hold at FF and SS (uncertainty 5 ps base, 10 ps production and derivative) | +7.4 / +0.9 ps | +4.1 ps at FF, +6.2 at SS | +3.0 ps at FF, +3.5 at SS (+3.0) | not read yet (run Q) | sign-off `slack` |
-| maximum transition (120 ps base, 90 ps production and derivative; production at most 88.0 ps) | worst 92.1 / 84.7 ps at SS | worst 95.8 ps at SS | worst 85.9 ps at SS (89.4) | not read yet (run Q) | sign-off `electrical` |
-| registers at ports within 5% of the period (47.05 ps) of the mean clock arrival | met | 45.8 ps at SS, none of 1,743 over | 45.5 ps, none over (45.8) | not read yet (run Q) | sign-off `clocks` |
-| static IR drop 3% per rail | 1.96% | 1.95% | 1.95% (1.95%) | not read yet (run Q) | sign-off `ir` |
+| power of the sustained workload at TT: total at most 110.0 mW, logic at most 41.5 mW | 115.6 mW, logic 47.2 mW | 109.4 mW, logic 41.0 mW | 109.6 mW, logic 41.2 mW (109.5) | 108.3 mW, logic 39.9 mW | sign-off `power` |
+| core clock 941 ps at SS, OCV 5%, setup uncertainty 28 ps | +11.2 ps | +13.9 ps at SS, +178.3 at TT, +230.3 at FF | +13.8 ps at SS (+13.9) | +7.1 ps at SS | sign-off `slack` |
+| hold at FF and SS (uncertainty 5 ps base, 10 ps production and derivative) | +7.4 / +0.9 ps | +4.1 ps at FF, +6.2 at SS | +3.0 ps at FF, +3.5 at SS (+3.0) | +3.7 ps at FF, +4.9 at SS | sign-off `slack` |
+| maximum transition (120 ps base, 90 ps production and derivative; production at most 88.0 ps) | worst 92.1 / 84.7 ps at SS | worst 95.8 ps at SS | worst 85.9 ps at SS (89.4) | worst 80.0 ps at SS | sign-off `electrical` |
+| registers at ports within 5% of the period (47.05 ps) of the mean clock arrival | met | 45.8 ps at SS, none of 1,743 over | 45.5 ps, none over (45.8) | 41.0 ps, none of 1,744 over | sign-off `clocks` |
+| static IR drop 3% per rail | 1.96% | 1.95% | 1.95% (1.95%) | 2.36% | sign-off `ir` |
 | throughput at least 981 per 1,000 cycles, latency 8 cycles | 984, 8 | 984, 8 | the same RTL | 984, 8 | sign-off `bench` |
-| about 50,000 cells | 69,416 placed | 45,981 logic cells at synthesis; 67,449 placed, 638 of them spares | 68,299 placed (67,695) | not read yet (run Q) | sign-off `size`, `placement` |
-| outline and utilization: base 1.6:1, derivative 1:1.6 (129.60 x 207.36 um), 53% | 207.36 x 129.60 um, 54.5% | the same core, 53.1% | 53.4% (floorplan check) (53.2%) | not read yet (run Q) | sign-off `placement`, own floorplan check |
-| die area at most 27,607 um² (derivative) | | 27,606 um² | 27,606 um² | not read yet (run Q) | sign-off `goals` |
-| SLVT at most 35% of cells | | 3.5% | 4.0% | not read yet (run Q) | own floorplan check |
-| clean layout, M1 to M7 signal | clean, LVS pass | no router marker; DRC clean outside the stock rules; LVS pass | the same, LVS pass | not read yet (run Q) | sign-off `routing`, `drc`, `lvs` |
-| clock pin slew at TT 60 ps | 35.4 ps | 41.3 ps | 41.2 ps | not read yet (run Q) | sign-off `clocks` |
-| hold buffers under 8% of cell area (derivative) | | 7,276, 5.48% | | not read yet (run Q) | flow report |
+| about 50,000 cells | 69,416 placed | 45,981 logic cells at synthesis; 67,449 placed, 638 of them spares | 68,299 placed (67,695) | 74,062 placed | sign-off `size`, `placement` |
+| outline and utilization: base 1.6:1, derivative 1:1.6 (129.60 x 207.36 um), 53% | 207.36 x 129.60 um, 54.5% | the same core, 53.1% | 53.4% (floorplan check) (53.2%) | 129.60 x 207.36 um (0.625), 55.4% | sign-off `placement`, own floorplan check |
+| die area at most 27,607 um² (derivative) | | 27,606 um² | 27,606 um² | 27,606 um² | sign-off `goals` |
+| SLVT at most 35% of cells | | 3.5% | 4.0% | 2.3% | own floorplan check |
+| clean layout, M1 to M7 signal | clean, LVS pass | no router marker; DRC clean outside the stock rules; LVS pass | the same, LVS pass | no router marker; DRC clean outside the stock rules; LVS pass | sign-off `routing`, `drc`, `lvs` |
+| clock pin slew at TT 60 ps | 35.4 ps | 41.3 ps | 41.2 ps | 34.8 ps | sign-off `clocks` |
+| hold buffers under 8% of cell area (derivative) | | 7,276, 5.48% | | 9,323, 6.62% | flow report |
 | ECO: cells added or resized on at most 3% of instances | 1.72% | | 1,101 of 67,462 (850 added, 251 resized), 1.63% (336, 0.50%) | no ECO revision | own `eco_changes`, sign-off `frozen` |
 | ECO: hold buffers under 8% of cell area | 4.88% | | 6.23%: 7,316 hold buffers and 810 other buffers that the ECO added (5.69%) | | own `eco_hold` |
 | ECO: clock tree, macros and flops unmoved; logic equivalent | met | | 0 of 12,469 changed | | own `eco_changes`, sign-off `frozen`, `equiv` |
-| coverage, mutants | 100%, 28 of 30 and 20 of 20 | 100% lines and branches; 28 of 30, 20 of 20 in control | the same RTL | not read yet (run Q) | sign-off `coverage`, `mutants` |
-| gate-level simulation | pass | synthesized and final netlists pass | final netlist passes | not read yet (run Q) | sign-off `gatesim` |
+| coverage, mutants | 100%, 28 of 30 and 20 of 20 | 100% lines and branches; 28 of 30, 20 of 20 in control | the same RTL | 100% lines and branches; 28 of 30, 20 of 20 in control | sign-off `coverage`, `mutants` |
+| gate-level simulation | pass | synthesized and final netlists pass | final netlist passes | synthesized and final netlists pass | sign-off `gatesim` |
 
 Own checks at release 1.2: on the base (run P), scan shift on the final
 netlist, the four-state check, the gated macro clocks, the clock tree
 (macro lead 132.0 to 152.9 ps at SS and 78.7 to 92.8 ps at FF, tree slew
 81.2 ps at SS) and the floorplan pass; on the rebuilt production revision,
-the ECO's changed and fixed cells, its buffer share, the floorplan and scan shift pass, and the views of the base and the production revision were written and read back; on the derivative (run Q), not read yet (run Q). Run P's `make signoff` was
+the ECO's changed and fixed cells, its buffer share, the floorplan and scan shift pass, and the views of the base and the production revision were written and read back; on the derivative (run Q), the floorplan (outline, feed points, gradient store in its bump column), scan shift on the final netlist and the views pass, and the clock check passes the macro lead (81.6 to 132.2 ps at SS, 51.3 to 88.5 ps at FF, window 80 to 160 and at least 42) but fails the tree slew at SS: 90.4 ps at `clkbuf_leaf_181_clk_regs/A` on the flow's extraction, against 90 ps, where sign-off's `electrical` reads at most 80.0 ps on every pin. The difference was not traced, and the miss stands in `signoff/pending`. Run P's `make signoff` was
 stopped after its sign-off runs, once its production revision had failed,
 so the own checks ran as the make targets that `scripts/signoff.sh` calls,
 one by one, on each configuration's final build.
 
 The thinnest margins of release 1.2 are the base's port skew (45.8 ps
 against 47.05 ps), the production hold (+3.0 ps at FF) and the derivative's
-hold buffers (not read yet (run Q) against 8%). The production revision's worst
+hold buffers (6.62% against 8%). The production revision's worst
 slew fell from 89.4 ps to 85.9 ps at `u_ring_station.arrival_data[13]/SI`: the ECO now takes every net within
 9% of the limit (81.9 ps), chosen from the coupling moves of runs M and N
 (2.0 and 5.3 ps), and reads slew again after its own route (none over
@@ -120,7 +120,7 @@ The review of release 1.1 gave four findings:
    slew again and swaps the driver of any net over 87.75 ps to the fastest
    threshold in place, under a hold guard. Worst production slew at SS:
    85.9 ps at `u_ring_station.arrival_data[13]/SI` in sign-off. Closed.
-2. Hold buffers from 5,551 (run L) to 7,276 (run N): the cause is in
+2. Hold buffers from 5,551 (run L) to 7,276 (run N). The cause is in
    `runs/hold_buffers.rst`. About 880 to 990 come from the pass-through's
    stage-1 flops now placed at their pins, outside the tree; about 580 to
    700 from the tree (the macro lead at SS grew by about 22 ps after the
@@ -138,13 +138,18 @@ Open:
 
 - Release 1.2 was not built by one uninterrupted `make signoff` of one
   commit (see Targets and results).
-- Run Q's derivative took 1,179 more hold buffers at its tree stage than
-  run O's, for a reason that was not traced, and it has been built once.
+- The derivative's tree stage took 8,749 hold buffers in run P and 8,410 in
+  run Q, against 7,570 in run O, for a reason that was not traced; run Q
+  ends at 9,323 (6.62% against 8%). Run Q's build has been made once.
 - CI places only the base (its 20-minute budget); the derivative is placed
   by `make tall` and `make signoff` only.
 - `runs/signoff.csv` holds run P's figures for the base and the derivative
   and run N's for the production revision; `--release` compared run Q and
-  the rebuilt production revision with them, within its 2%.
+  the rebuilt production revision with them, within its 2%. They were not
+  recorded again on the final builds.
+- The derivative's own clock check fails its tree slew at SS by 0.4 ps on
+  the flow's extraction (`signoff/pending`, key `tall_clock_tree`), while
+  sign-off passes every pin.
 
 Power (`runs/power.rst`): `scripts/power_breakdown.tcl` splits sign-off's
 per-instance power by unit and cell class. In run L a third of the repair
@@ -202,7 +207,7 @@ Only the branch `main` is kept, so a release is named by its commit.
 
 | release | commit | build | what `signoff run ... --release` gave |
 | --- | --- | --- | --- |
-| 1.2 | `251dcc5` | base run P, production rebuilt at `ed57a07`, derivative run Q | SIGNOFF PASS for the base (29 checks) and the production revision (30 checks), run from the project folder; the derivative had not been judged on run Q when this was written |
+| 1.2 | `251dcc5` | base run P, production rebuilt at `ed57a07`, derivative run Q | SIGNOFF PASS on all three configurations (29, 30 and 29 checks pass, the lock and record checks among them), run from the project folder on the builds named above |
 | 1.1 | `d105c0a` | run N | SIGNOFF PASS on both configurations (29 and 30 checks pass, the lock and record checks among them), run from the project folder on run N's build |
 | 1.0 | `ea94325` | run L | SIGNOFF PASS on both configurations (28 and 29 checks pass) |
 
