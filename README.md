@@ -72,22 +72,31 @@ A clean `make signoff` of `251dcc5` is the first thing to repeat.
 | gate-level simulation | pass | synthesized and final netlists pass | final netlist passes | synthesized and final netlists pass | sign-off `gatesim` |
 
 Own checks at release 1.2: on the base (run P), scan shift on the final
-netlist, the four-state check, the gated macro clocks, the clock tree
-(macro lead 132.0 to 152.9 ps at SS and 78.7 to 92.8 ps at FF, tree slew
-81.2 ps at SS) and the floorplan pass; on the rebuilt production revision,
-the ECO's changed and fixed cells, its buffer share, the floorplan and scan shift pass, and the views of the base and the production revision were written and read back; on the derivative (run Q), the floorplan (outline, feed points, gradient store in its bump column), scan shift on the final netlist and the views pass, and the clock check passes the macro lead (81.6 to 132.2 ps at SS, 51.3 to 88.5 ps at FF, window 80 to 160 and at least 42) but fails the tree slew at SS: 90.4 ps at `clkbuf_leaf_181_clk_regs/A` on the flow's extraction, against 90 ps, where sign-off's `electrical` reads at most 80.0 ps on every pin. The difference was not traced, and the miss stands in `signoff/pending`. Run P's `make signoff` was
-stopped after its sign-off runs, once its production revision had failed,
-so the own checks ran as the make targets that `scripts/signoff.sh` calls,
-one by one, on each configuration's final build.
+netlist, the four-state check, the gated macro clocks, the clock tree (macro
+lead 132.0 to 152.9 ps at SS and 78.7 to 92.8 ps at FF, tree slew 81.2 ps at
+SS) and the floorplan pass; on the rebuilt production revision, the ECO's
+changed and fixed cells, its buffer share, the floorplan and scan shift
+pass, and the views of the base and the production revision were written and
+read back; on the derivative (run Q), the floorplan (outline, feed points,
+gradient store in its bump column), scan shift on the final netlist and the
+views pass, and the clock check passes the macro lead (81.6 to 132.2 ps at
+SS, 51.3 to 88.5 ps at FF, window 80 to 160 and at least 42) but fails the
+tree slew at SS: 90.4 ps at `clkbuf_leaf_181_clk_regs/A` on the flow's
+extraction, against 90 ps, where sign-off's `electrical` reads at most 80.0
+ps on every pin. The difference was not traced, and the miss stands in
+`signoff/pending`. Run P's `make signoff` was stopped after its sign-off
+runs, once its production revision had failed, so the own checks ran as the
+make targets that `scripts/signoff.sh` calls, one by one, on each
+configuration's final build.
 
 The thinnest margins of release 1.2 are the base's port skew (45.8 ps
-against 47.05 ps), the production hold (+3.0 ps at FF) and the derivative's
-hold buffers (6.62% against 8%). The production revision's worst
-slew fell from 89.4 ps to 85.9 ps at `u_ring_station.arrival_data[13]/SI`: the ECO now takes every net within
-9% of the limit (81.9 ps), chosen from the coupling moves of runs M and N
-(2.0 and 5.3 ps), and reads slew again after its own route (none over
-87.75 ps, so it swapped no driver).
-
+against 47.05 ps), the production hold (+3.0 ps at FF), the derivative's
+setup (+7.1 ps at SS) and its hold buffers (6.62% against 8%). The
+production revision's worst slew fell from 89.4 ps to 85.9 ps at
+`u_ring_station.arrival_data[13]/SI`: the ECO now takes every net within 9%
+of the limit (81.9 ps), chosen from the coupling moves of runs M and N (2.0
+and 5.3 ps), and reads slew again after its own route (none over 87.75 ps,
+so it swapped no driver).
 
 ## Status
 
