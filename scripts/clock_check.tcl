@@ -17,6 +17,8 @@ set tree_slew_limit [setting CLOCK_CHECK_TREE_SLEW_PS 90]
 set lead_slow [setting CLOCK_CHECK_LEAD_SS_PS {80 160}]
 set lead_fast [setting CLOCK_CHECK_LEAD_FF_PS 40]
 set pin_slew_typical [setting CLOCK_CHECK_PIN_SLEW_TT_PS 60]
+# 1: sign-off's extraction must be current; placement estimates then fail
+set extracted_only [setting CLOCK_CHECK_EXTRACTED 0]
 set format_row "%-6s %-4s %-16s %-36s %-14s %s"
 
 # Driver: one session for each scene, as sign-off times one corner at a time
@@ -102,6 +104,9 @@ if {[file exists $spef] && [file mtime $spef] >= [file mtime $database]} {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
   puts "NOTE $mode $corner: no current $corner.spef, so parasitics are $parasitics"
+  if {$extracted_only} {
+    puts "ROW [list $mode $corner parasitics "no current $spef" "sign-off's extraction" FAIL]"
+  }
 }
 
 # Constraints of the mode, with the tree built. The SDC's slew limits are

@@ -46,6 +46,9 @@ declare -A targets=(
   [tall_floorplan]=tall-check-final
   [tall_views]=tall-views-check
 )
+# The clock checks read the extraction that sign-off has just made, never
+# placement estimates
+export CLOCK_CHECK_EXTRACTED=1
 failed=0
 for key in "${keys[@]}"; do
   start=$SECONDS
