@@ -119,9 +119,37 @@ branch takes four delay stages to keep its lead, against one in the base.
 Run O, with the gradient store and the table pair in their first places and
 no repeater on the macro clock, took 7,570 at the tree stage against run
 P's 8,749 (4,783 against 5,561 on scan inputs, 1,915 against 2,057 on
-logic, 872 against 1,131 on flop data). That rise was not traced further.
-The share stays under the 8% limit, but with the least margin of the
-derivative's targets after the setup slack.
+logic, 872 against 1,131 on flop data). Run O's database no longer exists, so
+that rise was not traced by endpoint.
+
+Run P and run Q, whose flows differ only in the fifth row's strap phase,
+were read side by side at the tree stage with ``scripts/hold_cause.tcl``
+(placement parasitics, the derivative's constraints and its hold margin of
+4 ps, endpoints matched by name; one single-threaded session each on the
+two builds' ``5_cts.odb``). Run P took 8,749 and run Q 8,410 there. The
+fifth row's new strap phase moved the placement, and with it the tree:
+
+- SRAM read data: 427 hold buffers in run P against 223 in run Q. Run P's
+  macro clock lead at SS is 92.5 to 143.5 ps (mean 124.3 ps), run Q's
+  81.6 to 132.1 ps (mean 113.5 ps); the skew from the macro to the
+  capturing flop grew by 10.2 ps on average at SS and 5.8 ps at FF, and
+  each of those paths needs one buffer more.
+- Paths between registers: 6,080 against 5,683, nearly all on scan inputs
+  (5,535 against 5,322). Only 1,451 of the buffered scan inputs are
+  buffered in both builds, since the chains are stitched again on each
+  placement, so the count moves with the chain order as much as with the
+  tree (skew change at FF of 0.7 ps on average, with a spread of 14.2 ps).
+- Paths from input ports: 2,242 against 2,504, the other way, as run P's
+  registers see the clock 11 ps later at SS (mean arrival 386.9 against
+  375.5 ps).
+
+The largest single lever is the macro lead at SS, which the plan sets
+inside a window of 80 to 160 ps; its lower end costs fewer buffers on SRAM
+read data. Run O's 872 buffers on flop data against run P's 1,131 point
+the same way, since run O had no repeater on the macro clock, but without
+run O's database that is an inference. The share stays under the 8% limit,
+but with the least margin of the derivative's targets after the setup
+slack.
 
 Power of the sustained workload at TT by cell class, from sign-off's
 per-instance table of run P (``scripts/power_breakdown.tcl``; the macros'
@@ -232,7 +260,8 @@ whose stage lines run P repeats.
 Not checked
 -----------
 
-- The cause of run P's 1,179 more hold buffers at the tree stage against
-  run O was not traced.
+- Run P's 1,179 more hold buffers at the tree stage against run O were not
+  traced by endpoint, as run O's database was gone; only run P against run
+  Q was read so.
 - The derivative was built once at this commit, so its repeatability from
   one build to the next is not shown.
