@@ -97,7 +97,11 @@ report_stage_timing 7_3_eco_recovered
 # first clock buffer above a port register more than PORT_SKEW_PS from the
 # mean that can still take a flavour step toward it takes one, a round at a
 # time. On run M's database one step on the leaves alone left one register
-# at 47.1 ps in sign-off.
+# at 47.1 ps in sign-off. A register whose scan input is a scan_in port
+# counts too, as in sign-off's port skew: the clean build of ca8100d left
+# the head of chain 1 (u_desc_pipe.g_stage[1].data[132], fed by scan_in[1])
+# 47.7 ps early in the base and 49.4 ps in the production revision, since
+# only D inputs were followed.
 proc port_registers {} {
   set registers {}
   foreach bterm [[ord::get_db_block] getBTerms] {
@@ -112,7 +116,7 @@ proc port_registers {} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         if {[string match SDFH* $master]} {
-          if {([$bterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] eq "D")
+          if {([$bterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] in {D SI})
               || ([$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal])} {
             dict set registers [$inst getName] 1
           }
@@ -130,6 +134,7 @@ proc port_registers {} {
 }
 
 set port_names [port_registers]
+utl::info FLW 177 "[llength $port_names] port registers"
 
 # Power recovery: flops one flavour slower where setup has room
 # SDFHx1 in RVT takes 2% less clock-pin energy than in LVT at TT and leaks a
