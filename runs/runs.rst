@@ -398,3 +398,27 @@ record check compares every later run with it.
      - 0
      - router 0, drc clean, lvs pass
      - SIGNOFF PASS with --release (29 checks); drop 2.36%; 108.3 mW; 74,062 cells, 9,323 hold buffers (6.62%); worst slew 80.0 ps; port skew 41.0 ps; own clock check fails its tree slew by 0.4 ps on the flow's extraction
+   * - run R, make signoff in a fresh clone at ca8100d (release_1_2)
+     - GDS of all three, sign-offs; stopped during the views
+     - base +2.9, production +1.1, derivative +2.1 (sign-off)
+     - 0
+     - base +4.0, production +3.0, derivative +4.2 at FF (sign-off)
+     - 0
+     - router 0, drc clean, lvs pass (all three)
+     - derivative SIGNOFF PASS; base and production failed clocks only, port skew 47.7 and 49.4 ps at u_desc_pipe.g_stage[1].data[132], the head of scan chain 1, which the timing ECO's port-register list left out; placement mirrored one cell differently from run P, and the base's setup fell from +13.9 to +2.9 ps
+   * - run R, second pass: the same clone at 6dc8144, make from the timing ECO on (release_1_2)
+     - GDS of all three, sign-offs, own checks, views
+     - base +2.9, production +1.1, derivative +2.1 (sign-off)
+     - 0
+     - +4.3 / +3.0 / +4.2 at FF (sign-off)
+     - 0
+     - router 0, drc clean, lvs pass (all three)
+     - SIGNOFF PASS on all three (27, 28, 27 checks); every own check passes; port skew 39.9 / 40.2 / 38.5 ps; 34 clock steps in the base; production worst slew 87.3 ps
+   * - run S, release 1.2: one uninterrupted make signoff in a fresh clone at 6dc8144 (release_1_2)
+     - GDS of all three, sign-offs, own checks, views; --release from the project folder
+     - base +2.9, production +1.1, derivative +2.1 (sign-off)
+     - 0
+     - +4.3 / +3.0 / +4.2 at FF (sign-off)
+     - 0
+     - router 0, drc clean, lvs pass (all three)
+     - SIGNOFF PASS on all three (27, 28, 27 checks; with --release 29, 30, 29); every own check passes; stage lines and final DEFs equal to run R's second pass; 109.4 / 109.6 / 108.3 mW; 7,173 and 9,345 hold buffers; ECO 1,240 touched (1.84%)

@@ -10,8 +10,9 @@ revision and the derivative side by side (8 threads for the base and the
 ECO, 6 for the derivative). The base's stage lines equal run N's to the
 digit, so the base's column is also release 1.1's. Run P's derivative
 passed every sign-off check but the drop at one macro, and run Q built it
-again with the fifth sketch row 1.026 um further west. The README gives
-run Q's sign-off figures.
+again with the fifth sketch row 1.026 um further west. The release build
+of release 1.2 (run S, ``runs/release_1_2.rst``) built the derivative once
+more from RTL; the README gives its sign-off figures.
 
 What the outline changed
 ------------------------
@@ -254,8 +255,8 @@ PICTURE_DB=build/cic_tall/8_final.odb PICTURE_PNG=runs/tall_final.png`` on
 run P's build), coloured as the base's picture in the README: macros dark
 grey, flops by unit (sketch blue, gradient monitor green, table red,
 message queue orange, descriptor pipe purple, pass-through brown, registers
-pink). The base's picture is ``runs/closure.png``, made on run N's build,
-whose stage lines run P repeats.
+pink). The base's picture is ``runs/closure.png``, now made on run S's
+build (release 1.2), not on run P's.
 
 Not checked
 -----------

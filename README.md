@@ -18,9 +18,10 @@ production values for chip floorplans that stack the pipes in columns.
 
 ![routed layout](runs/closure.png)
 
-The base's final database of run N (207.36 x 129.60 um core), made by
+The base's final database of run S, release 1.2's build (207.36 x 129.60 um
+core), made by
 `make layout-picture PICTURE_DB=build/cic/8_final.odb PICTURE_PNG=runs/closure.png`
-on run N's build:
+on run S's build:
 macros dark grey, flops coloured by unit (sketch blue, gradient monitor
 green, table red, message queue orange, descriptor pipe purple,
 pass-through brown, registers pink), other logic light grey. The gradient
@@ -31,72 +32,63 @@ height.
 
 ## Targets and results
 
-Release 1.2 rests on three builds of this session, named in `runs/runs.rst`:
+Release 1.2 is run S: one uninterrupted `make signoff SIGNOFF_ARGS=--record`
+in a fresh clone of commit `6dc8144` with an empty `build/`, at 8 threads
+for the base and the production ECO and 6 for the derivative, which built
+all three configurations to GDS, ran their three sign-offs (SIGNOFF PASS,
+27, 28 and 27 checks pass), every own check and the views of all three
+(`runs/release_1_2.rst`). Before it, run R, the same command at `ca8100d`,
+failed `clocks` on the base and the production revision: the port skew of
+the head of scan chain 1 (47.7 and 49.4 ps against 47.05), a register that
+the timing ECO's list of port registers left out, since its port path
+enters at the scan input. Commit `6dc8144` mends the list.
 
-- run P, one `make signoff SIGNOFF_ARGS=--record` in a fresh clone of
-  commit `62327a6`, which built all three configurations and gave the
-  base's figures below (SIGNOFF PASS, 27 checks pass). Its production
-  revision failed `lvs` (13 wires of the database missing from its GDS) and
-  its derivative failed `ir` (7.0% VSS drop at the fifth row's east bank);
-- the production ECO rebuilt on run P's base at commit `ed57a07`, after the
-  ECO's final views were moved ahead of its extraction again;
-- run Q, the derivative rebuilt with `make tall` in a fresh clone of commit
-  `251dcc5`, with the fifth sketch row moved to its first strap phase.
-
-After `62327a6` only the production ECO's scripts and the tall outline's
-branch of the floorplan script changed, so the base's stages ran the same
-code at `251dcc5` as in run P. One uninterrupted `make signoff` of a single
-commit was not run for release 1.2, so its three builds are not one run.
-A clean `make signoff` of `251dcc5` is the first thing to repeat.
-
-| target (specification, and the power targets for this block) | release 1.0 (run L, `ea94325`) | release 1.2 base (run P; release 1.1's run N the same) | release 1.2 production (release 1.1 in brackets) | release 1.2 `cic_tall` (run Q) | where |
+| target (specification, and the power targets for this block) | release 1.0 (run L, `ea94325`) | release 1.2 base (run S; release 1.1's run N in brackets) | release 1.2 production (run S; release 1.1 in brackets) | release 1.2 `cic_tall` (run S) | where |
 | --- | --- | --- | --- | --- | --- |
-| power of the sustained workload at TT: total at most 110.0 mW, logic at most 41.5 mW | 115.6 mW, logic 47.2 mW | 109.4 mW, logic 41.0 mW | 109.6 mW, logic 41.2 mW (109.5) | 108.3 mW, logic 39.9 mW | sign-off `power` |
-| core clock 941 ps at SS, OCV 5%, setup uncertainty 28 ps | +11.2 ps | +13.9 ps at SS, +178.3 at TT, +230.3 at FF | +13.8 ps at SS (+13.9) | +7.1 ps at SS | sign-off `slack` |
-| hold at FF and SS (uncertainty 5 ps base, 10 ps production and derivative) | +7.4 / +0.9 ps | +4.1 ps at FF, +6.2 at SS | +3.0 ps at FF, +3.5 at SS (+3.0) | +3.7 ps at FF, +4.9 at SS | sign-off `slack` |
-| maximum transition (120 ps base, 90 ps production and derivative; production at most 88.0 ps) | worst 92.1 / 84.7 ps at SS | worst 95.8 ps at SS | worst 85.9 ps at SS (89.4) | worst 80.0 ps at SS | sign-off `electrical` |
-| registers at ports within 5% of the period (47.05 ps) of the mean clock arrival | met | 45.8 ps at SS, none of 1,743 over | 45.5 ps, none over (45.8) | 41.0 ps, none of 1,744 over | sign-off `clocks` |
-| static IR drop 3% per rail | 1.96% | 1.95% | 1.95% (1.95%) | 2.36% | sign-off `ir` |
+| power of the sustained workload at TT: total at most 110.0 mW, logic at most 41.5 mW | 115.6 mW, logic 47.2 mW | 109.4 mW, logic 41.0 mW (the same) | 109.6 mW, logic 41.2 mW (109.5) | 108.3 mW, logic 39.9 mW | sign-off `power` |
+| core clock 941 ps at SS, OCV 5%, setup uncertainty 28 ps | +11.2 ps | +2.9 ps at SS, +178.9 at TT, +231.4 at FF (+13.9 at SS) | +1.1 ps at SS (+13.9) | +2.1 ps at SS | sign-off `slack` |
+| hold at FF and SS (uncertainty 5 ps base, 10 ps production and derivative) | +7.4 / +0.9 ps | +4.3 ps at FF, +5.1 at SS (+4.1 at FF) | +3.0 ps at FF, +4.4 at SS (+3.0) | +4.2 ps at FF, +5.0 at SS | sign-off `slack` |
+| maximum transition (120 ps base, 90 ps production and derivative; production at most 88.0 ps) | worst 92.1 / 84.7 ps at SS | worst 97.4 ps at SS (95.8) | worst 87.3 ps at SS (89.4) | worst 80.0 ps at SS | sign-off `electrical` |
+| registers at ports within 5% of the period (47.05 ps) of the mean clock arrival | met | 39.9 ps at SS, none of 1,743 over (45.8) | 40.2 ps, none over (45.8) | 38.5 ps, none of 1,744 over | sign-off `clocks` |
+| static IR drop 3% per rail | 1.96% | 1.95% (1.95%) | 1.95% (1.95%) | 2.36% | sign-off `ir` |
 | throughput at least 981 per 1,000 cycles, latency 8 cycles | 984, 8 | 984, 8 | the same RTL | 984, 8 | sign-off `bench` |
-| about 50,000 cells | 69,416 placed | 45,981 logic cells at synthesis; 67,449 placed, 638 of them spares | 68,299 placed (67,695) | 74,062 placed | sign-off `size`, `placement` |
+| about 50,000 cells | 69,416 placed | 45,981 logic cells at synthesis; 67,335 placed, 638 of them spares (67,449) | 68,300 placed (67,695) | 74,079 placed | sign-off `size`, `placement` |
 | outline and utilization: base 1.6:1, derivative 1:1.6 (129.60 x 207.36 um), 53% | 207.36 x 129.60 um, 54.5% | the same core, 53.1% | 53.4% (floorplan check) (53.2%) | 129.60 x 207.36 um (0.625), 55.4% | sign-off `placement`, own floorplan check |
 | die area at most 27,607 um² (derivative) | | 27,606 um² | 27,606 um² | 27,606 um² | sign-off `goals` |
-| SLVT at most 35% of cells | | 3.5% | 4.0% | 2.3% | own floorplan check |
+| SLVT at most 35% of cells | | 3.5% | 4.1% | 2.3% | own floorplan check |
 | clean layout, M1 to M7 signal | clean, LVS pass | no router marker; DRC clean outside the stock rules; LVS pass | the same, LVS pass | no router marker; DRC clean outside the stock rules; LVS pass | sign-off `routing`, `drc`, `lvs` |
-| clock pin slew at TT 60 ps | 35.4 ps | 41.3 ps | 41.2 ps | 34.8 ps | sign-off `clocks` |
-| hold buffers under 8% of cell area (derivative) | | 7,276, 5.48% | | 9,323, 6.62% | flow report |
-| ECO: cells added or resized on at most 3% of instances | 1.72% | | 1,101 of 67,462 (850 added, 251 resized), 1.63% (336, 0.50%) | no ECO revision | own `eco_changes`, sign-off `frozen` |
-| ECO: hold buffers under 8% of cell area | 4.88% | | 6.23%: 7,316 hold buffers and 810 other buffers that the ECO added (5.69%) | | own `eco_hold` |
+| clock pin slew at TT 60 ps | 35.4 ps | 39.7 ps (41.3) | 39.7 ps (41.2) | 35.7 ps | sign-off `clocks` |
+| hold buffers under 8% of cell area (derivative) | | 7,173, 5.40% (7,276, 5.48%) | | 9,345, 6.64% | flow report |
+| ECO: cells added or resized on at most 3% of instances | 1.72% | | 1,240 of 67,348 (965 added, 275 resized), 1.84% (336, 0.50%) | no ECO revision | own `eco_changes`, sign-off `frozen` |
+| ECO: hold buffers under 8% of cell area | 4.88% | | 6.27%: 7,257 hold buffers and 881 other buffers that the ECO added (5.69%) | | own `eco_hold` |
 | ECO: clock tree, macros and flops unmoved; logic equivalent | met | | 0 of 12,469 changed | | own `eco_changes`, sign-off `frozen`, `equiv` |
 | coverage, mutants | 100%, 28 of 30 and 20 of 20 | 100% lines and branches; 28 of 30, 20 of 20 in control | the same RTL | 100% lines and branches; 28 of 30, 20 of 20 in control | sign-off `coverage`, `mutants` |
 | gate-level simulation | pass | synthesized and final netlists pass | final netlist passes | synthesized and final netlists pass | sign-off `gatesim` |
 
-Own checks at release 1.2: on the base (run P), scan shift on the final
-netlist, the four-state check, the gated macro clocks, the clock tree (macro
-lead 132.0 to 152.9 ps at SS and 78.7 to 92.8 ps at FF, tree slew 81.2 ps at
-SS) and the floorplan pass; on the rebuilt production revision, the ECO's
-changed and fixed cells, its buffer share, the floorplan and scan shift
-pass, and the views of the base and the production revision were written and
-read back; on the derivative (run Q), the floorplan (outline, feed points,
-gradient store in its bump column), scan shift on the final netlist and the
-views pass, and the clock check passes the macro lead (81.6 to 132.2 ps at
-SS, 51.3 to 88.5 ps at FF, window 80 to 160 and at least 42) but fails the
-tree slew at SS: 90.4 ps at `clkbuf_leaf_181_clk_regs/A` on the flow's
-extraction, against 90 ps, where sign-off's `electrical` reads at most 80.0
-ps on every pin. The difference was not traced, and the miss stands in
-`signoff/pending`. Run P's `make signoff` was stopped after its sign-off
-runs, once its production revision had failed, so the own checks ran as the
-make targets that `scripts/signoff.sh` calls, one by one, on each
-configuration's final build.
+Own checks at release 1.2, each run by run S's `make signoff` on its own
+build: on the base, scan shift on the final netlist, the four-state check,
+the gated macro clocks, the clock tree on sign-off's extraction (macro lead
+130.0 to 151.6 ps at SS and 76.9 to 91.8 ps at FF, tree slew 80.9 ps at SS)
+and the floorplan pass; on the production revision, the ECO's changed and
+fixed cells, its buffer share, the floorplan and scan shift pass; on the
+derivative, scan shift on the final netlist, the clock tree (macro lead
+82.8 to 124.4 ps at SS, 51.7 to 81.2 ps at FF, window 80 to 160 and at
+least 42; tree slew 80.0 ps at SS against 90) and the floorplan (outline,
+feed points, gradient store in its bump column) pass; and the views of all
+three were written and read back.
 
-The thinnest margins of release 1.2 are the base's port skew (45.8 ps
-against 47.05 ps), the production hold (+3.0 ps at FF), the derivative's
-setup (+7.1 ps at SS) and its hold buffers (6.62% against 8%). The
-production revision's worst slew fell from 89.4 ps to 85.9 ps at
-`u_ring_station.arrival_data[13]/SI`: the ECO now takes every net within 9%
-of the limit (81.9 ps), chosen from the coupling moves of runs M and N (2.0
-and 5.3 ps), and reads slew again after its own route (none over 87.75 ps,
-so it swapped no driver).
+The thinnest margins of release 1.2 are the setup slack at SS (production
++1.1 ps, derivative +2.1 ps, base +2.9 ps), the production revision's worst
+slew (87.3 ps at `u_pass_through.east_stage[299]/D` against the 88.0 ps
+asked, 90 allowed), the production hold (+3.0 ps at FF) and the
+derivative's hold buffers (6.64% against 8%). The base's setup fell from
+run N's +13.9 ps, from the first detailed route on (+5.0 against +12.0 ps),
+after placement's mirroring step flipped one cell differently
+(`runs/release_1_2.rst`, Where the builds differ); the worst path is the
+table's address register into its macro, as in run N. The production ECO
+takes every net within 9% of the limit (81.9 ps), chosen from the coupling
+moves of runs M and N (2.0 and 5.3 ps), and reads slew again after its own
+route (none over 87.75 ps in run S, so it swapped no driver).
 
 ## Status
 
@@ -119,7 +111,7 @@ early macro branch, global routing with two slew repairs, decaps, detailed
 routing, repair on extracted parasitics, a timing ECO by flavour swaps with
 power recovery, fill, GDS), the production ECO stage with its own sign-off
 configuration, `[frozen]` table and limit checks, the tall derivative
-(`runs/tall.rst`; plan, integration notes and review rows T1 to T14), the
+(`runs/tall.rst`; plan, integration notes and review rows T1 to T15), the
 hand-off views of all three with a read-back check, and CI (`make ci`).
 
 The review of release 1.1 gave four findings:
@@ -127,38 +119,46 @@ The review of release 1.1 gave four findings:
 1. Production slew. The ECO's selection bound is now derived from the
    coupling moves of runs M and N, and a session after its route reads
    slew again and swaps the driver of any net over 87.75 ps to the fastest
-   threshold in place, under a hold guard. Worst production slew at SS:
-   85.9 ps at `u_ring_station.arrival_data[13]/SI` in sign-off. Closed.
+   threshold in place, under a hold guard. Worst production slew at SS in
+   run S's sign-off: 87.3 ps at `u_pass_through.east_stage[299]/D`, under
+   the 88.0 ps asked (85.9 ps in the production rebuild at `ed57a07`).
+   Closed.
 2. Hold buffers from 5,551 (run L) to 7,276 (run N). The cause is in
    `runs/hold_buffers.rst`. About 880 to 990 come from the pass-through's
    stage-1 flops now placed at their pins, outside the tree; about 580 to
    700 from the tree (the macro lead at SS grew by about 22 ps after the
    step-down of the roots, which put 297 buffers on SRAM read data, and the
    registers' arrival spread doubled). Not mended: a change to the tree
-   moves every figure of the two released revisions, whose share stays at
-   5.48%, well under 8%. Open as a change for the next base revision.
+   moves every figure of the released revisions, whose share is 5.40% in
+   run S, well under 8%. Open as a change for the next base revision.
 3. The clock ports' driver stands as it was. Nothing to do.
-4. Run P repeated run N's base to the digit (+13.9 ps setup, 7,276 hold
-   buffers, 109.4 mW, 20,270 and 8,175 flavour steps, the same sign-off
-   record). The production ECO differs from run N's by design (finding 1):
-   241 nets and 1,101 instances against 60 and 336.
+4. Release 1.2's clean build, run S, is set beside run N in
+   `runs/release_1_2.rst`. Both are byte for byte equal through the
+   placement netlist; at the end of placement `optimize_mirroring` flipped
+   one cell (`_54514_`) differently. The tree stage's lines are still
+   equal; from global routing on the builds part (+1.2 against +2.5 ps of
+   setup there), first detailed route +5.0 against +12.0 ps,
+   sign-off +2.9 against +13.9 ps, 7,173 against 7,276 hold buffers,
+   20,250 and 8,161 flavour steps against 20,270 and 8,175, and 34 clock
+   steps against 30. The production ECO took 264 nets and 1,240 instances
+   against run N's 60 and 336, by design (finding 1). Run S repeats run R's
+   stage lines to the digit, and run P repeated run N's.
 
 Open:
 
-- Release 1.2 was not built by one uninterrupted `make signoff` of one
-  commit (see Targets and results).
-- The derivative's tree stage took 8,749 hold buffers in run P and 8,410 in
-  run Q, against 7,570 in run O, for a reason that was not traced; run Q
-  ends at 9,323 (6.62% against 8%). Run Q's build has been made once.
+- The setup margins of run S are thin (+1.1, +2.1 and +2.9 ps); the
+  mirroring difference at placement that took the base from +13.9 to
+  +2.9 ps between run P and run R was not traced to its cause. Runs R and
+  S, built on this machine at a fixed thread count, agree in every stage
+  line and final DEF, as runs N and P did, but even they place five of the
+  derivative's buffers in other orientations (set alike later), so the
+  step is not repeatable.
+- Finding 2 (the base's hold buffers) is not mended; see above.
+- The derivative's tree stage took 8,749 hold buffers in run P against
+  7,570 in run O; run P against run Q is traced by endpoint in
+  `runs/tall.rst`, run O against run P is not, as run O's database is gone.
 - CI places only the base (its 20-minute budget); the derivative is placed
   by `make tall` and `make signoff` only.
-- `runs/signoff.csv` holds run P's figures for the base and the derivative
-  and run N's for the production revision; `--release` compared run Q and
-  the rebuilt production revision with them, within its 2%. They were not
-  recorded again on the final builds.
-- The derivative's own clock check fails its tree slew at SS by 0.4 ps on
-  the flow's extraction (`signoff/pending`, key `tall_clock_tree`), while
-  sign-off passes every pin.
 
 Power (`runs/power.rst`): `scripts/power_breakdown.tcl` splits sign-off's
 per-instance power by unit and cell class. In run L a third of the repair
@@ -198,7 +198,8 @@ end of placement, where `optimize_mirroring` flipped two cells differently
 (`load_slew5612` and `u_pass_through.east_stage[361]`, 24,506 against 24,507
 mirrored cells), and routing and the ECO followed from there. Release 1.1's
 base has been built three times (runs N, O and P), with the same stage
-lines each time.
+lines each time; runs R and S of release 1.2 agree with each other and
+part from those at the same step (finding 4).
 
 Weakness of the bench: two of sign-off's 30 drawn mutants survive (a
 register bank's clock-gate test enable, and a pipeline flag's reset value
@@ -216,14 +217,18 @@ Only the branch `main` is kept, so a release is named by its commit.
 
 | release | commit | build | what `signoff run ... --release` gave |
 | --- | --- | --- | --- |
-| 1.2 | `251dcc5` | base run P, production rebuilt at `ed57a07`, derivative run Q | SIGNOFF PASS on all three configurations (29, 30 and 29 checks pass, the lock and record checks among them), run from the project folder on the builds named above |
+| 1.2 | `6dc8144` | run S | SIGNOFF PASS on all three configurations (29, 30 and 29 checks pass, the lock and record checks among them), run from the project folder on run S's build |
 | 1.1 | `d105c0a` | run N | SIGNOFF PASS on both configurations (29 and 30 checks pass, the lock and record checks among them), run from the project folder on run N's build |
 | 1.0 | `ea94325` | run L | SIGNOFF PASS on both configurations (28 and 29 checks pass) |
 
-Every release 1.2 figure above comes from the builds named in Targets and
-results. Later commits change only the records and documents. Releases 1.1
-and 1.0 stay buildable from their commits: the base's stages have not
-changed in content since `d105c0a`, except the tall outline's branches.
+Release 1.2 was first named at `251dcc5`, on three separate builds (the
+base of run P, the production ECO rebuilt at `ed57a07`, the derivative of
+run Q), each of which passed `--release`; one `make signoff` of that
+commit was not run, and `6dc8144` with run S replaces it. Every release
+1.2 figure above comes from run S. Later commits change only the records
+and documents. Releases 1.1 and 1.0 stay buildable from their commits. Since `d105c0a` the base's
+stages have changed in content only in the tall outline's branches and in
+the timing ECO's list of port registers (`6dc8144`).
 
 ## Layout of the repository
 
