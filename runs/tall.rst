@@ -264,5 +264,7 @@ Not checked
 - Run P's 1,179 more hold buffers at the tree stage against run O were not
   traced by endpoint, as run O's database was gone; only run P against run
   Q was read so.
-- The derivative was built once at this commit, so its repeatability from
-  one build to the next is not shown.
+- Run Q's derivative was built once at its commit. At ``6dc8144`` runs R
+  and S built the derivative twice from RTL, with equal stage lines and
+  final DEFs (``runs/release_1_2.rst``); its figures there differ from run
+  Q's from global routing on (setup +2.1 against +7.1 ps at SS).
