@@ -111,6 +111,43 @@ So a cause does lie in the clock tree, and a mend would be considered there
 for the macro lead at SS and for the skew that the step-down added. The
 larger part, on the pass-through inputs, lies in placement.
 
+A tree mend tried in release 1.2
+--------------------------------
+
+The two causes in the tree are the macro lead at SS and the step-down of
+the roots. The lead is the one lever that moves no power: the macro
+branch's delay stages stop once the mean lead at SS is within 8 ps of
+``MACRO_LEAD_PS`` (120). On run S's placement database (release 1.2,
+``6dc8144``), the tree stage alone was built again with
+``MACRO_LEAD_PS`` at 100 and at 90 (``make cts`` into a build folder of
+its own, 4 threads). Both took three delay stages in place of one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree stage (``5_cts``), base, run S's placement
+     - one delay stage (run S)
+     - three delay stages (trial)
+   * - macro lead at SS, at FF
+     - 123.2 to 145.5 ps, 72.9 to 88.4 ps
+     - 87.9 to 110.2 ps, 53.2 to 68.7 ps
+   * - setup at SS, hold at FF
+     - +3.0 ps, +5.0 ps
+     - -2.4 ps, +5.0 ps
+   * - hold buffers
+     - 6,349, 4.84%
+     - 6,221, 4.75%
+
+A lead 35 ps smaller saves 128 hold buffers (2%) and costs 5.4 ps of
+setup at the tree stage, where run S's base ends at +2.9 ps in sign-off,
+since the read paths lose the advance that they had. The other tree cause,
+the step-down of the roots, took trial t3 from 5,979 to 6,516 hold buffers
+(Runs table), but it is part of what brought the clock buffers from 9.72
+to 7.49 mW (``runs/power.rst``), and run S's base is at 109.4 mW against
+110.0. Neither is adopted: the first buys little for a setup cost the base
+cannot carry, the second would break the power target. The trial was not
+taken past the tree stage.
+
 Figures
 -------
 

@@ -128,9 +128,12 @@ The review of release 1.1 gave four findings:
    stage-1 flops now placed at their pins, outside the tree; about 580 to
    700 from the tree (the macro lead at SS grew by about 22 ps after the
    step-down of the roots, which put 297 buffers on SRAM read data, and the
-   registers' arrival spread doubled). Not mended: a change to the tree
-   moves every figure of the released revisions, whose share is 5.40% in
-   run S, well under 8%. Open as a change for the next base revision.
+   registers' arrival spread doubled). Both tree causes were judged on run
+   S's placement: a macro lead 35 ps smaller saves 128 hold buffers at the
+   tree stage for 5.4 ps of setup, and undoing the step-down would undo
+   part of the clock power saving that keeps the base under 110 mW
+   (`runs/hold_buffers.rst`, A tree mend tried in release 1.2). Not
+   mended; the share is 5.40% in run S, well under 8%.
 3. The clock ports' driver stands as it was. Nothing to do.
 4. Release 1.2's clean build, run S, is set beside run N in
    `runs/release_1_2.rst`. Both are byte for byte equal through the
@@ -153,7 +156,8 @@ Open:
   line and final DEF, as runs N and P did, but even they place five of the
   derivative's buffers in other orientations (set alike later), so the
   step is not repeatable.
-- Finding 2 (the base's hold buffers) is not mended; see above.
+- Finding 2 (the base's hold buffers) is not mended, for the reasons
+  above; the trial of a smaller macro lead stopped at the tree stage.
 - The derivative's tree stage took 8,749 hold buffers in run P against
   7,570 in run O; run P against run Q is traced by endpoint in
   `runs/tall.rst`, run O against run P is not, as run O's database is gone.
