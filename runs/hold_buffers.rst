@@ -139,8 +139,8 @@ its own, 4 threads). Both took three delay stages in place of one:
      - 6,221, 4.75%
 
 A lead 35 ps smaller saves 128 hold buffers (2%) and costs 5.4 ps of
-setup at the tree stage, where run S's base ends at +2.9 ps in sign-off,
-since the read paths lose the advance that they had. The other tree cause,
+setup at the tree stage, where run S's base ends at +2.9 ps in sign-off
+(the trial's worst setup path was not read). The other tree cause,
 the step-down of the roots, took trial t3 from 5,979 to 6,516 hold buffers
 (Runs table), but it is part of what brought the clock buffers from 9.72
 to 7.49 mW (``runs/power.rst``), and run S's base is at 109.4 mW against
