@@ -212,8 +212,9 @@ stay listed, with the reasoning, in `doc/plan.rst` (Mutants that no bench
 catches).
 
 CI dry runs with an empty `HOME` passed 8 of 8 at `42532fd`, `1102b27`,
-`ff60f6f`, `9776a93`, `ea94325`, `a81cf3b`, `e6c163d`, `d105c0a` and
-`62327a6` (with the new lock, which adds the derivative's limits).
+`ff60f6f`, `9776a93`, `ea94325`, `a81cf3b`, `e6c163d`, `d105c0a`,
+`62327a6` (with the new lock, which adds the derivative's limits) and
+`261d182` (release 1.2's code with run S's record).
 
 ## Releases
 
