@@ -777,7 +777,7 @@ module cic_tb;
     ring_rst_n = 0;
     fork
       begin
-        repeat (8 + $urandom_range(4)) @(posedge clk);
+        repeat (12 + $urandom_range(4)) @(posedge clk);
         #($urandom_range(300) / 1000.0);
         rst_n = 1;
       end
@@ -1747,7 +1747,7 @@ module cic_tb;
     int         expected;
 
     drain();
-    core_reset(8);
+    core_reset(12);
     desc_fifo.delete();
     depth_fifo.delete();
     wait_running();
@@ -1972,7 +1972,7 @@ module cic_tb;
       cim_ready_percent = 0;
       cycles(10);
       #($urandom_range(400) / 1000.0);
-      core_reset(8);
+      core_reset(12);
       cim_ready_percent = 60;
       desc_fifo.delete();
       depth_fifo.delete();
@@ -2001,7 +2001,7 @@ module cic_tb;
       @(posedge ring_clk);
       repeat (offset) @(posedge clk);
       #0.2;
-      core_reset(8);
+      core_reset(12);
       ring_wait(tag, 600);
       accesses[tag].active = 0;
       wait_running();
@@ -2011,7 +2011,7 @@ module cic_tb;
     end
 
     // a ring frame in the first ring cycle after rst_n rises, and one when ready rises
-    core_reset(8);
+    core_reset(12);
     tag = ring_request(0, REG_CTRL, 0);
     ring_wait(tag, 600);
     if (accesses[tag].status != STATUS_NO_CORE) fail($sformatf("request during initialisation answered with status %0d", accesses[tag].status));
@@ -2024,7 +2024,7 @@ module cic_tb;
     // the core reset needs no ring_clk edge
     ring_cycles(4);
     ring_clk_enable = 0;
-    core_reset(8);
+    core_reset(12);
     wait_running();
     ring_clk_enable = 1;
     ring_cycles(12);
@@ -2111,7 +2111,7 @@ module cic_tb;
     power_on();
     for (int trial = 0; trial < 6; trial++) begin
       bit ring_first = $urandom_range(1);
-      int core_length = 8 + $urandom_range(6);
+      int core_length = 12 + $urandom_range(6);
       int ring_length = 8 + $urandom_range(3);
       admit_everything();
       cim_ready_percent = 50 + $urandom_range(50);

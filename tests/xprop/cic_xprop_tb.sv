@@ -103,10 +103,10 @@ module cic_xprop_tb;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
 
-    // minimum lengths: 8 cycles of each clock
+    // minimum lengths: 12 clk cycles, 8 ring_clk cycles
     fork
       begin
-        repeat (8) @(posedge clk);
+        repeat (12) @(posedge clk);
         #0.2 rst_n = 1'b1;
       end
       begin
