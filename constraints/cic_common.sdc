@@ -9,9 +9,15 @@ set_clock_uncertainty -hold 5 [all_clocks]
 # Derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The SRAM macros have a typical view only, so they take twice the derate.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64 */fakeram_256x64}]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64 */fakeram_256x64}]
+# The SRAM macros have a typical view only, so they take twice the derate,
+# on their delays and on their setup and hold checks. OpenSTA applies
+# -cell_delay to delay arcs only, and a check's late factor to setup and its
+# early factor to hold, so both check factors are 1.10.
+set sram_cells [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64 */fakeram_256x64}]
+set_timing_derate -cell_delay -early 0.90 $sram_cells
+set_timing_derate -cell_delay -late 1.10 $sram_cells
+set_timing_derate -cell_check -early 1.10 $sram_cells
+set_timing_derate -cell_check -late 1.10 $sram_cells
 
 # Electrical
 set_max_transition 120 [current_design]
@@ -26,9 +32,13 @@ if {![info exists ::sdc_timing_model] || !$::sdc_timing_model} {
 set_load 5 [all_outputs]
 set_load 10 [get_ports {cim_valid cim_data[*] pause_xoff[*]}]
 
-# Scan enable is a constant in each mode. The implementation flow lifts this
-# so that the shift paths get hold repair.
-set_case_analysis $scan_enable [get_ports scan_en]
+# Scan enable is left free in the shift mode, so that its paths to every SE
+# and clock-gate test-enable pin are timed there against its budget.
+if {$mode eq "func"} {
+  # Held low in the functional mode. The implementation flow lifts this so
+  # that the shift paths get hold repair.
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Port budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
@@ -75,7 +85,7 @@ set_input_delay {*}$ring -min 0 [get_ports {ring_in_valid ring_in_data[*]}]
 set_output_delay {*}$ring -max $ring_budget [get_ports {ring_out_valid ring_out_data[*]}]
 set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
-# Scan enable, static in each mode
+# Scan enable
 set_input_delay {*}$core -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
 

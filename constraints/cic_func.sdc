@@ -2,5 +2,4 @@
 set mode func
 set clk_period 941
 set ring_period 4000
-set scan_enable 0
 source [file join [file dirname [info script]] cic_common.sdc]

@@ -2,5 +2,4 @@
 set mode shift
 set clk_period 10000
 set ring_period 10000
-set scan_enable 1
 source [file join [file dirname [info script]] cic_common.sdc]

@@ -9,12 +9,8 @@ estimate_parasitics -placement
 set failures {}
 
 # Every endpoint and input timed
-# With scan_en held at 1, OpenSTA passes no clock edge through the clock
-# gates, so the gated registers read as unconstrained in shift mode. Sign-off
-# times them itself, and this gate judges endpoints in the functional mode.
-set endpoints [expr {[string match *shift* $::env(SDC_MODE)] ? {} : {-unconstrained_endpoints}}]
 sta::redirect_string_begin
-check_setup -verbose {*}$endpoints -no_input_delay -no_output_delay \
+check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay \
   -multiple_clock -no_clock -loops -generated_clocks
 set unconstrained [string trim [sta::redirect_string_end]]
 if {$unconstrained ne ""} {

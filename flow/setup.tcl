@@ -42,11 +42,12 @@ proc set_flow_parasitics {} {
 }
 
 # Functional constraints with scan_en left free, so that the shift paths
-# are timed and get hold repair. scan_en itself is static in both modes and
-# reaches its 10,000 flops through a tree that only shift timing (10 ns)
-# judges, so the flow does not time it against the core clock.
+# are timed and get hold repair. scan_en's own setup is timed at 10 ns in
+# the shift mode, so the flow drops only that check against the core clock.
+# Its hold check, from the same minimum input delay to the same clock pins,
+# is the shift mode's, and is repaired here.
 proc read_flow_constraints {} {
   read_sdc $::env(SDC_FUNC)
   unset_case_analysis [get_ports scan_en]
-  set_false_path -from [get_ports scan_en]
+  set_false_path -setup -from [get_ports scan_en]
 }

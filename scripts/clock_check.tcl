@@ -65,9 +65,9 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 suppress_message STA 1212
 
-# Liberty of the corner. A clock gate held open by SE passes no rising edge
-# in OpenSTA, which would stop the clock at every gate in shift mode, so the
-# sequential views are read from a copy without that arc's condition.
+# Liberty of the corner. A clock gate held open by SE or ENA passes no rising
+# edge in OpenSTA, so the sequential views are read from a copy without that
+# arc's condition, and the tree is traced through every gate.
 file mkdir $work/liberty
 foreach vt {LVT RVT SLVT} {
   foreach group {AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz} {

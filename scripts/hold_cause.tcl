@@ -106,7 +106,7 @@ source [file join $here .. flow backend_common.tcl]
 set ::clock_tree_built 1
 read_sdc $sdc
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 set_propagated_clock [all_clocks]
 set macro_cells [::clock_arrival::macros]
 puts "INFO $database, parasitics $parasitics"
