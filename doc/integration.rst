@@ -218,7 +218,9 @@ and each needs only its own clock.
      - ``rst_n``
      - ``ring_rst_n``
    * - minimum length low
-     - 8 ``clk`` cycles
+     - 12 ``clk`` cycles, so that the station takes the response of an
+       acknowledge that the reset cut before the core can answer the request
+       again
      - 8 ``ring_clk`` cycles
    * - ports closed
      - ``desc_in_ready`` and ``depth_ready`` low by the fourth ``clk`` edge
@@ -265,9 +267,9 @@ Traffic manager contract
 The block keeps a flow's frames in order only together with the TM. The TM
 must keep the following rules, which the protocol models assume:
 
-- a descriptor returned with the marker goes to the isolation queue only after
-  every earlier frame of its flow has left the flow's original queue, so the
-  first isolated frame never overtakes them;
+- a descriptor returned with the marker is enqueued in the isolation queue at
+  once, counted in its depth like any frame, and is held at the queue's head
+  until every earlier frame of its flow has left the flow's original queue;
 - ``RETIRE_DELAY`` is programmed to at least the TM's enqueue latency (to the
   first depth sample that counts a frame) plus its depth-update latency;
 - before a core reset alone, enqueue to the pipe stops and stays stopped until

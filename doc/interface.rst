@@ -229,7 +229,8 @@ the first cycle in which ``desc_in_ready`` is high. A maintenance slot is a
 cycle in which this counter is 63 and maintenance work was waiting at the edge
 before it: a sweep pass or an age pass in progress, or a non-empty pending-write
 buffer. ``desc_in_ready`` is low in a slot and high in every other cycle after
-initialisation. Sustained throughput is therefore at least 63/64, or 984
+initialisation. A slot's stage-k edge is the k-th rising edge of ``clk`` after
+the edge that ends the slot cycle. Sustained throughput is therefore at least 63/64, or 984
 descriptors per 1,000 cycles, above the 980.4 that line rate needs for 76-byte
 frames at 800 Gb/s.
 
@@ -312,8 +313,9 @@ A sweep pass halves every counter (``c = c >> 1``). It starts every
 ``SWEEP_PERIOD`` cycles (0 stops it), or when the previous pass ends if that is
 later. A pass takes 128 maintenance slots.
 
-The period is counted as follows. A count starts at 1 after reset, and
-restarts at 1 after every cycle in which a pass comes due and after every write
+The period is counted as follows. The sweep count and the age timer start
+when the core's reset stops acting, so the initialisation pass is counted. The
+sweep count starts at 1, and restarts at 1 after every cycle in which a pass comes due and after every write
 of ``SWEEP_PERIOD``. A pass comes due in a cycle in which the count equals a
 non-zero ``SWEEP_PERIOD``, and starts at the next edge, or when the running pass
 ends. Writing 0 drops a start that is waiting, but a running pass completes. A
@@ -335,7 +337,7 @@ queue q to depth d does, in order:
 - ``congested[q] = (d > CONGEST_DEPTH) and (G > GRADIENT_MIN)``, using the new G;
 - ``share[q] = min(65535, d >> (UNIT_SHIFT + SHARE_SHIFT))``;
 - for the isolation queue of a port p (class = ``ISO_CLASS``): ``pause_xoff[p]``
-  is set if ``d > XOFF_DEPTH``, cleared if ``d < XON_DEPTH``, and kept otherwise.
+  is set if ``d > XOFF_DEPTH``, else cleared if ``d < XON_DEPTH``, and kept otherwise.
 
 Updates are taken at one per cycle, and back-to-back updates of one queue are
 applied in order, each seeing the one before. An update accepted at edge u
@@ -400,16 +402,23 @@ frames can still be queued. For each port p the block keeps a flag
 leaves isolated, ``drained`` of its port clears at edge 8. For a depth update
 accepted at edge u, the flag is set at edge u + 1 if u is at least
 ``RETIRE_DELAY`` edges after the port's last isolated departure (its edge 8);
-a departure at edge u + 1 wins.
+a departure at edge u + 1 wins. ``RETIRE_DELAY`` is taken at each isolated
+departure of the port, so a new value counts from the port's next departure.
 
 A maintenance slot takes its place in the descriptor order like a descriptor:
 what the table engine or the age pass does in a slot is ordered between the
-descriptors accepted before and after it.
+descriptors accepted before and after it. The engine chooses a slot's work at
+the slot's stage-1 edge, from the pending-write buffer as it then stands.
+Writes decided by the four descriptors accepted just before the slot are not
+yet in it and wait for a later slot. An age write takes effect for the
+descriptors accepted after its slot.
 
 When the age pass reads a set in a slot and sees an entry of age 1 whose port
 has ``drained`` set (sampled in the cycle after the slot's stage-3 edge), it
-queues a retirement of that entry in the pending-write buffer. (The pass reads a set only with the buffer empty, so the up to four
-retirements of a set always fit.) A lookup that hits the entry while the
+queues a retirement of that entry in the pending-write buffer. (The pass reads
+a set only in a slot that finds the buffer empty. Only the four descriptors
+ahead of that slot can add writes after it, so they and the up to four
+retirements of the set always fit.) A lookup that hits the entry while the
 retirement waits turns it into a refresh in place (age 3, with a message),
 which needs no room in the buffer and is never deferred. The retirement takes
 effect in the slot in which the engine reads its word: if ``drained`` of the
@@ -426,17 +435,20 @@ Age-pass decrements do not, since a lookup that misses one sees a younger age,
 which changes no outcome beyond the tick's own boundary. One serial engine
 empties the buffer oldest first. Each write is a read of the 64-bit word that
 holds the entry's way pair in one slot, then a write in the next slot. The age
-pass runs only while the buffer is empty, one set (a read of both macros, then a
+pass reads a set only in a slot that finds the buffer empty, one set (a read of both macros, then a
 write of both) at a time. In a slot the engine does, in this order of priority:
 the age write owed by the previous age read, a buffer entry's write, a buffer
 entry's read, an age read. The age write does not lower a way that still has a
 buffer entry, since that entry is written later with its own age. An entry
-leaves the buffer, and stops counting towards the 8, at the edge after its
-write, when every descriptor that read the table before the write has made its
-compare.
+leaves the buffer, and stops counting towards the 8, at the write slot's
+stage-3 edge, one edge after its write, when every descriptor that read the
+table before the write has made its compare. So its room counts for the two
+descriptors accepted just before the write slot and every later one.
 
-The age timer counts from the end of reset. ``AGE_PERIOD`` = 0 holds it at 0
-and cancels a pass that has not started; a pass in progress always finishes.
+The age timer starts together with the sweep count. ``AGE_PERIOD`` = 0 holds it at 0 and
+cancels a pass that has not started; a pass in progress always finishes. A
+write of a non-zero ``AGE_PERIOD`` keeps the timer's count; the next pass comes
+due when the count reaches the new value, at once if it is already past.
 
 Message queue
 ~~~~~~~~~~~~~
@@ -584,8 +596,9 @@ reset. Any other address, and a write to a status register, is unmapped.
      - depth updates ignored for reserved bits
 
 A configuration write is performed before its response leaves the station, and
-every descriptor accepted after the response's header appears on ``ring_out``
-uses the new value. Changing ``ISO_CLASS`` or clearing ``ENABLE`` while
+every descriptor and every depth update accepted after the response's header
+appears on ``ring_out`` uses the new value. For those accepted earlier the
+order is free, for each stream on its own. Changing ``ISO_CLASS`` or clearing ``ENABLE`` while
 flows are isolated can reorder frames, so software does it only with the
 isolation queues empty.
 
@@ -625,15 +638,17 @@ consecutive output cycles that carry no forwarded word. The ring master must
 leave such gaps; it normally waits for each response before the next request.
 
 The station takes one access at a time. A request that arrives while an
-access is in progress is answered at once with status 3 and not performed.
+access is in progress is answered at once with status 3 and not performed. An
+access is in progress until its response has left the station, and a request
+in the next ``ring_clk`` cycle may still be answered with status 3.
 A request that arrives while the core is in reset or initialising, as the
 station sees it, is answered with status 1 and not performed. Such immediate
 answers take the place of the request's own two words, so they leave exactly 3
 cycles after it. The response to a performed access takes the first two free
 output cycles after the access ends.
 
-In every response the reserved bits 3:2 are 0. The data word of a read that
-was not performed is 0, and the response to a write carries the request's data
+In every response the reserved bits 3:2 are 0. A read answered with any status
+but 0 carries data 0, and the response to a write carries the request's data
 word whatever its status. A request header for this station with no data word
 after it (an idle word follows) is consumed and gets no response. The core
 answers status 1 to a request that it sees during its initialisation.
@@ -681,8 +696,10 @@ initialisation pass of 256 cycles clears the flow table, the counters and the
 queue state. ``desc_in_ready`` and ``depth_ready`` rise when it ends, at most
 300 cycles after ``rst_n`` rises. The ring station answers status 1 until then.
 
-The minimum length of ``rst_n`` low is 8 ``clk`` cycles. It needs no
-``ring_clk`` edge.
+The minimum length of ``rst_n`` low is 12 ``clk`` cycles, so that the core
+does not answer a request that is still high after the reset before the
+station has taken the response of an acknowledge that the reset cut. It needs
+no ``ring_clk`` edge.
 
 Ring reset
 ~~~~~~~~~~
@@ -738,8 +755,10 @@ Collisions
      - lost without a response, performed at most once
    * - two ring requests for this station
      - the second is answered with status 3 and not performed
-   * - a configuration write and descriptors in flight
-     - descriptors accepted after the response leaves use the new value; for those accepted earlier the order is free
+   * - a configuration write and descriptors or depth updates in flight
+     - those accepted after the response's header appears on ``ring_out`` use the new value; for those accepted earlier the order is free, for each stream on its own
+   * - an ``ISO_CLASS`` change and descriptors in flight
+     - a descriptor in flight during the change may take its class check from the old value and its queue select from the new one
 
 Scan
 ----

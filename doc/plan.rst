@@ -288,10 +288,12 @@ all loaded from the second stage and placed by their own loads. A single
 register drove 810 loads across the core, and its path through about twenty
 buffers set the block's worst setup slack at SS.
 
-What each reset does alone, its minimum length (8 cycles of its own clock) and
-the rule that the TM keeps enqueue stopped until the pipe's isolation queues
-have drained before a core reset alone are in the specification's Resets
-section.
+``rst_n`` must stay low for at least 12 ``clk`` cycles, because the core must
+not answer a request that is still high after the reset before the station has
+taken the response of an acknowledge that the reset cut. ``ring_rst_n`` must
+stay low for at least 8 ``ring_clk`` cycles. What each reset does alone and the
+rule that the TM keeps enqueue stopped until the pipe's isolation queues have
+drained before a core reset alone are in the specification's Resets section.
 
 .. list-table::
    :header-rows: 1

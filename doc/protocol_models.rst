@@ -43,9 +43,10 @@ The age pass lowers ages and queues retirements of expired entries on a drained
 port. A retirement is written or dropped some time later. Two timing facts of the
 design are kept, because without them the model finds failures that cannot
 happen: age passes and retirement writes are far apart compared with the
-classifier's own latency, and the age pass reads a set only with the buffer empty,
-so it never meets a descriptor in the classifier that queued a write or found the
-buffer full.
+classifier's own latency, and the age pass reads a set only in a slot that finds
+the buffer empty. The isolation model lets it read only while no descriptor in the
+classifier has queued a write or found the buffer full. The pipeline model keeps
+the four decisions that follow such a read in the design.
 
 The checks are:
 
@@ -246,12 +247,14 @@ The drained re-check
 ~~~~~~~~~~~~~~~~~~~~
 
 Dropping a retirement whose port's ``drained`` has cleared since it was queued is
-not needed for ordering. Because the age pass reads a set only with the buffer
-empty, no descriptor that refreshed the entry or found the buffer full can be in
-flight when a retirement is queued, and every later hit converts it. The isolation
-model passes without the re-check. The pipeline model needs it only because its
-two-entry buffer can fill within the four decisions that follow an empty-buffer
-read, which eight entries cannot. The check costs one gate and stays.
+not needed for ordering in the isolation model. There the age pass reads a set
+only while no descriptor that refreshed the entry or found the buffer full is in
+flight, and every later hit converts the retirement, so that model passes without
+the re-check. In the design the pass reads a set only in a slot that finds the
+buffer empty, and the four descriptors accepted just before that slot can still
+queue writes after the read. The pipeline model keeps those four decisions, and
+needs the re-check only because its two-entry buffer can fill within them, which
+eight entries cannot. The check costs one gate and stays.
 
 Visibility window
 ~~~~~~~~~~~~~~~~~

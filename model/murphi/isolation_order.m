@@ -115,8 +115,8 @@ begin
   return false;
 end;
 
--- The age pass reads a set only with the pending-write buffer empty, so it never meets a
--- descriptor in the classifier that queued a write or found the buffer full.
+-- The age pass reads a set only in a slot that finds the pending-write buffer empty. Here it
+-- reads only while no descriptor in the classifier has queued a write or found the buffer full.
 function buffer_busy(): boolean;
 begin
   for i: Slot do

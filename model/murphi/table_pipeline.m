@@ -34,8 +34,8 @@ type
   WayId: 0..WAYS-1;
 
   -- Lookups find the buffer full at ENTRIES. A set's retirements always find room, as in the
-  -- design, where the age pass reads a set only with the buffer empty and at most four decisions
-  -- follow it before its retirements are queued.
+  -- design, where the age pass reads a set only in a slot that finds the buffer empty and at most
+  -- four decisions follow it before its retirements are queued.
   Index: 0..ENTRIES+WAYS-1;
   Fill: 0..ENTRIES+WAYS;
   AgeValue: 0..3;
