@@ -389,8 +389,8 @@ the second's (run P) found.
        1,400 buffers). The base's measured lead (78.7 to 92.8 ps) hides it.
      - low
      - Fixed. The derivative's window at FF is derived in the plan from its
-       uncertainty and margin (41.4 ps) and the clock check holds it to
-       42 ps, the base to 40 ps.
+       uncertainty, margin and the macros' derated hold (46.4 ps), and the
+       clock check holds it to 47 ps, the base to 40 ps.
      - The clock-tree check of ``cic_tall`` in the release run.
    * - T4
      - The macro clock lead is held against the registers' mean, but a

@@ -197,7 +197,7 @@ return the old data.
 The kit gives only one timing view per macro: 218 ps from clock to read data,
 and 50 ps of setup and hold on every input, at every corner. Slack at the macro
 pins is therefore an estimate, and the macros carry a 10% derate in the
-constraints. After a core reset an initialisation pass of 256 cycles writes
+constraints, on their delays and on their setup and hold checks (55 ps each). After a core reset an initialisation pass of 256 cycles writes
 zeros into the table, the counters and the gradient store, and the ports stay
 closed until it ends.
 
@@ -237,15 +237,16 @@ takes 27.0 ps at SS and 14.6 ps at FF in LVT, a ratio of 1.85 (1.7 in SLVT and
 80 / 1.85 = 43 ps at FF.
 
 The advance removes most of the hold repair at the macro pins. Every macro input
-needs 50 ps of hold, and the fastest scan flop (SDFHx1, LVT) gives its output
-28 ps after the clock at FF, or 26.6 ps with the 5% early derate. With the
-clocks aligned, each pin would be 50 + 5 - 26.6 = 28.4 ps short, which takes
-two HB1xp67 (16 ps each at FF) per pin. There are 1,442 macro data and control
-inputs (8 x 144 + 142 + 2 x 74), so that is about 2,900 buffers and 170 um². An
-advance of 40 ps lowers the requirement to 15 ps, which a bare flop meets with
-11.6 ps to spare, and still with 6.6 ps at the production hold uncertainty of
-10 ps. The advance costs little on the setup side: a path from a flop to a macro
-keeps 941 - 160 - 50 - 28 = 703 ps for clock-to-output and wire, and these
+needs 55 ps of hold with the derate, and the fastest scan flop (SDFHx1, LVT)
+gives its output 28 ps after the clock at FF, or 26.6 ps with the 5% early
+derate. With the clocks aligned, each pin would be 55 + 5 - 26.6 = 33.4 ps
+short, which takes three HB1xp67 (16 ps each at FF) per pin. There are 1,442
+macro data and control inputs (8 x 144 + 142 + 2 x 74), so that is about 4,300
+buffers and 250 um². An advance of 40 ps lowers the requirement to 20 ps, which
+a bare flop meets with 6.6 ps to spare, and still with 1.6 ps at the production
+hold uncertainty of 10 ps. The advance costs little on the setup side: a path
+from a flop to a macro keeps 941 - 160 - 55 - 28 = 698 ps for clock-to-output
+and wire, and these
 paths are one register and a wire. The read paths gain the advance. All of these
 figures rest on the macros' typical-only view and are estimates.
 
@@ -955,7 +956,7 @@ one 10 um under the fifth row.
   the decision with its one-cycle insert-to-lookup loop sit together
   beside the minimum, just above the output register. Its address comes
   from the hashes in the north strip one cycle ahead. That path has about
-  941 - 160 (macro lead) - 28 - 50 (setup) - 55 (skew) = 650 ps for about
+  941 - 160 (macro lead) - 28 - 55 (setup) - 55 (skew) = 645 ps for about
   200 um of buffered wire, which takes well under 200 ps at SS. The table
   pair's bottom is 34.10 um above the south edge.
 - South strip. The output registers, the message queue and the pause logic
@@ -1035,11 +1036,11 @@ their inputs at SS.
 
 The derivative carries the production hold uncertainty from its first
 placement. A macro input fed straight by a bare scan flop at FF needs the
-macro's 50 ps of hold, plus 10 ps of uncertainty and the flow's 8 ps hold
-margin, less the flop's 26.6 ps (SDFHx1 in LVT with the 5% early derate),
-so the macro clock must lead that flop by at least 41.4 ps at FF. The
-clock check holds the lead against the registers' mean to 42 ps at FF (the
-base keeps 40 ps) and 80 to 160 ps at SS. A launching flop that its tree
+macro's 55 ps of derated hold, plus 10 ps of uncertainty and the flow's 8 ps
+hold margin, less the flop's 26.6 ps (SDFHx1 in LVT with the 5% early
+derate), so the macro clock must lead that flop by at least 46.4 ps at FF.
+The clock check holds the lead against the registers' mean to 47 ps at FF
+(the base keeps 40 ps) and 80 to 160 ps at SS. A launching flop that its tree
 clocks earlier than the mean leaves its macro pin less than the mean lead,
 and OCV on the unshared clock path takes a few picoseconds more, so the
 floor alone does not keep every macro pin out of hold repair. The hold
@@ -1076,8 +1077,8 @@ input, 1,920 logic, 872 a flop's data input and none a macro pin (the
 base's tree stage of the same commit: 3,839, 1,774 and 736).
 
 With the 4 ps margin the macro lead floor of the last section is
-50 + 10 + 4 - 26.6 = 37.4 ps, and 38.4 ps with the timing ECO's 5 ps. The
-clock check keeps the 42 ps derived for the 8 ps margin, which covers both.
+55 + 10 + 4 - 26.6 = 42.4 ps, and 43.4 ps with the timing ECO's 5 ps. The
+clock check keeps the 47 ps derived for the 8 ps margin, which covers both.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~

@@ -104,9 +104,10 @@ export POWER_SOURCES := flow/power_sources_$(OUTLINE).toml
 
 # Macro clock lead at FF, the clock check's floor. The derivative carries the
 # production hold uncertainty (10 ps) from its first placement, so a macro
-# pin fed by a bare scan flop needs 50 + 10 + 8 (flow margin) - 26.6 = 41.4 ps.
+# pin fed by a bare scan flop needs 55 (derated hold) + 10 + 8 (flow margin)
+# - 26.6 = 46.4 ps.
 ifeq ($(OUTLINE),tall)
-  export CLOCK_CHECK_LEAD_FF_PS := 42
+  export CLOCK_CHECK_LEAD_FF_PS := 47
 endif
 
 # Routing
