@@ -295,7 +295,9 @@ driven at 10 ns, and capture is timed by the functional constraints. The
 chains invert through the scan flops' QN outputs. The chain list (order and
 inversion of every flop in each chain) is handed over with the netlist.
 ``scan_en`` must be held low in functional operation, and the functional
-views are written with it at 0.
+views are written with it at 0. In the shift mode it is timed against both
+clocks, from the port to the SE pin of every scan flop and the test enable of
+every clock gate, with the 4,000 ps budget of the port table.
 
 .. list-table::
    :header-rows: 1

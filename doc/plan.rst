@@ -674,6 +674,14 @@ is driven by BUFx2_ASAP7_75t_R in the constraints.
 The 28 ps is the setup uncertainty. A flop's clock-to-output and a short wire
 take well under 100 ps at SS, so every budget has room.
 
+``scan_en`` does not go straight into a flop. It reaches the SE pin of every
+scan flop and the test enable of every clock gate, in both clock domains,
+through a buffer tree of about SCAN_EN_TREE at SS, well inside its 5,972 ps.
+The functional mode holds it at 0 by case analysis, and the shift mode times
+it against both clocks. The flow leaves its setup to the shift mode and
+repairs its hold with the rest, since a hold check does not depend on the
+period.
+
 ``cim_ready`` is the one input that must act in its own cycle. With two
 messages queued and ready high on two edges, a registered ready would show the
 first message twice. So ``cim_valid`` and ``cim_data`` come straight from the

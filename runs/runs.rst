@@ -2,7 +2,8 @@ Runs
 ====
 
 One line per run that decided something. Timing is setup at SS with 5% OCV,
-10% on the SRAM macros and 28 ps of uncertainty; before the clock tree the
+10% on the SRAM macros' delays (from run T on, on their setup and hold
+checks too) and 28 ps of uncertainty; before the clock tree the
 clocks are ideal and parasitics come from placement. Overflow is the global
 router's count of overflowing edges. Figures at the SRAM pins rest on the
 macros' typical view and are estimates. Each run's record is the file named in
