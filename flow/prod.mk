@@ -23,17 +23,22 @@ prod-gds: $(PROD_DIR)/8_final.gds
 
 # Hold and slew repair at the production values, incremental routing and
 # fill, in one pass for each entry of PROD_WIRE_SCALES. A second pass
-# (PROD_WIRE_SCALES = 1 3) starts from the first one's routed and extracted
-# database (in pass1) and repairs what routing left over the slew target,
-# with the wire estimate scaled by its entry. Should the router stop on a
+# starts from the first one's routed and extracted database (in pass1) and
+# repairs what routing left over the slew target, with the wire estimate
+# scaled by its entry. Should the router stop on a
 # pin without an access point (FLW-0093 after DRT-1231), a pass runs again
 # in a new session on the repaired database that the attempt before wrote,
 # up to four attempts, as the base's rerouting stages do (flow/backend.mk).
-# One pass at a scale of 2: on run K's base the first pass at 1 left six
-# clock-gate test-enable pins at up to 91.6 ps on extraction, on one net
-# that the placement estimate read at 39 ps and extraction at 91.6 (87 at
-# a scale of 2); a pass at 2 on the same base left none over 90 ps.
-PROD_WIRE_SCALES ?= 2
+# Two passes, at scales of 2 and 3. On run K's base a first pass at 1 left
+# six clock-gate test-enable pins at up to 91.6 ps on extraction, on one net
+# that the placement estimate read at 39 ps and extraction at 91.6 (87 at a
+# scale of 2), and a pass at 2 left none over 90 ps. On run V's base the
+# pass at 2 left six pins at up to 94.4 ps at SS, behind two drivers that
+# already had the fastest threshold, so the slew session after it could
+# mend none; a second pass at 3 on that result buffered them and left none
+# over 90 ps, with setup +9.2 ps at SS and hold +3.0 ps at FF by the flow's
+# extraction (runs/macro_check_derate.rst).
+PROD_WIRE_SCALES ?= 2 3
 $(PROD_DIR)/8_final.odb: $(PROD_BASE_DB) flow/prod.mk flow/prod_eco.tcl flow/prod_slew.tcl flow/prod_common.tcl $(BACKEND_SCRIPTS) flow/extraction.tcl $(PROD_CONSTRAINTS)
 	@mkdir -p $(PROD_LOGS) $(PROD_DIR)/reports $(PROD_DIR)/pass1/logs $(PROD_DIR)/pass1/reports
 	rm -f $@ $(PROD_DIR)/8_eco_repaired.odb $(PROD_LOGS)/8_prod_eco*.log $(PROD_DIR)/pass1/8_final.odb
