@@ -423,3 +423,27 @@ record check compares every later run with it.
      - 0
      - router 0, drc clean, lvs pass (all three)
      - SIGNOFF PASS on all three (27, 28, 27 checks; with --release 29, 30, 29); every own check passes; stage lines and final DEFs equal to run R's second pass; 109.4 / 109.6 / 108.3 mW; 7,173 and 9,345 hold buffers; ECO 1,240 touched (1.84%)
+   * - run T: make signoff in a fresh clone at 0793669, the check derate and scan_en timed (macro_check_derate)
+     - base repaired route, derivative first detailed route; stopped
+     - base +4.0 after repair (flow)
+     - 0
+     - base +8.0 at FF (flow)
+     - 0
+     - not reached
+     - stopped when the derivative's clock-check floor and the ring_clk input delay of scan_en changed the code; tree +2.0 / +5.0 ps, 6,351 hold buffers
+   * - run U: the same at 3afae17 (macro_check_derate)
+     - stopped after three minutes
+     - 
+     - 
+     - 
+     - 
+     - 
+     - replaced by run V
+   * - run V: make signoff SIGNOFF_ARGS=--record in a fresh clone at 1062293 (macro_check_derate)
+     - GDS of all three, sign-offs, three own checks (the rest by hand on its build)
+     - base +8.8, production +9.2, derivative +3.0 (sign-off; macro pins, estimates)
+     - 0
+     - +5.5 / +2.5 / +5.0 at FF (sign-off)
+     - 0
+     - base: 5 router markers, 10 DRC markers (M6.S.1); production and derivative clean; lvs pass (all three)
+     - SIGNOFF FAIL on all three: gatesim (the bench's table test on the final netlists), base routing and drc, production electrical (6 pins up to 94.4 ps at SS); 109.3 / 109.6 / 108.3 mW; scan_en +3,689.8 ps in shift

@@ -32,38 +32,77 @@ height.
 
 ## Targets and results
 
+The head's constraints are stricter than release 1.2's. Since `0793669`
+and `1062293` the SRAM macros' setup and hold checks carry the same 10%
+derate as their delays (their views are typical only), and the shift mode
+times `scan_en` at 10 ns, against both clocks, to every scan-enable and
+clock-gate test-enable pin. Release 1.2 (run S, commit `6dc8144`) was built
+and signed off without either. Its base's worst setup path at SS ends on a
+macro pin (+2.9 ps), so with the check derate, 5 ps on that pin, that build
+misses setup by about 2 ps. Release 1.3 is not made: no clean `make
+signoff` of the head has passed yet.
+
+Run V is one `make signoff SIGNOFF_ARGS=--record` in a fresh clone of
+`1062293`, the first build with both constraint items
+(`runs/macro_check_derate.rst`). It met setup and hold at every corner in
+all three configurations and failed sign-off on three items: gate-level
+simulation of the final netlists in all three (the bench's table test
+misses a directed case, listed in `tb/pending`, see Status), the base's
+routing and DRC (five router markers, M6 wires beside the off-grid pads of
+the supply stacks over a sketch macro), and the production revision's slew
+(six pins at up to 94.4 ps at SS against 90). The flow changes for the last
+two are in the head (`f2e0db2`, see Status). Run W checks them on copies of
+run V's databases: the production revision's second pass, signed off,
+passes every check but the record (written by release 1.2's run, before
+`scan_en` was timed) and the listed gate-level item, with its worst slew
+at 81.9 ps; the base from the clean-up route on is in
+`runs/macro_check_derate.rst` (Run W).
+
+Figures marked *est.* rest on the macros' typical-only view: the path
+starts or ends at an SRAM macro. Release 1.2's records name the worst setup
+path of the base only (the table's address register into its macro); the
+endpoints of the other slacks in its columns were not recorded, so whether
+they rest on the macro view is not known.
+
+| target (specification, and the power targets for this block) | release 1.2 base (run S) | release 1.2 production (run S) | release 1.2 `cic_tall` (run S) | run V base | run V production | run V `cic_tall` | where |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| check derate on the SRAM macros, `scan_en` timed in shift | no | no | no | yes | yes | yes | constraints |
+| power of the sustained workload at TT: total at most 110.0 mW, logic at most 41.5 mW | 109.4 mW, logic 41.0 mW | 109.6 mW, logic 41.2 mW | 108.3 mW, logic 39.9 mW | 109.3 mW (logic not split) | 109.6 mW (logic not split) | 108.3 mW (logic not split) | sign-off `power`; `make power-breakdown` |
+| core clock 941 ps at SS, OCV 5%, setup uncertainty 28 ps | +2.9 ps *est.* (macro pin, without the check derate) | +1.1 ps (endpoint not recorded) | +2.1 ps (endpoint not recorded) | +8.8 ps *est.* (table address into its macro) | +9.2 ps *est.* (the same path) | +3.0 ps *est.* (the same macro) | sign-off `slack` |
+| setup at TT and FF | +178.9 / +231.4 ps | | | +210.0 / +241.9 ps | +209.5 / +242.5 ps | +203.8 / +238.3 ps | sign-off `slack` |
+| hold at FF and SS (uncertainty 5 ps base, 10 ps production and derivative) | +4.3 ps at FF, +5.1 at SS (paths not recorded) | +3.0 ps at FF, +4.4 at SS | +4.2 ps at FF, +5.0 at SS | +5.5 ps at FF; +5.9 *est.* at SS (sketch macro's read data) | +2.5 ps at FF; +1.8 *est.* at SS | +5.0 ps at FF; +4.1 *est.* at SS | sign-off `slack` |
+| slack at the SRAM macros' pins (all *est.*): setup into a macro at SS; hold into a macro at FF | not recorded | not recorded | not recorded | +8.8 ps; +39.6 ps | not read | +3.0 ps; +17.9 ps | `scripts/macro_slack.tcl` on sign-off's extraction |
+| `scan_en` in shift: 4,000 ps input budget at 10 ns | not timed | not timed | not timed | +3,689.8 ps at SS (2.13 ns to the farthest SE pin) | +3,689.5 ps | +3,030.4 ps | sign-off `slack` (shift) |
+| maximum transition (120 ps base, 90 ps production and derivative; production at most 88.0 ps) | worst 97.4 ps at SS | worst 87.3 ps at SS | worst 80.0 ps at SS | worst 102.7 ps at SS | **six pins over 90 ps, worst 94.4 ps at SS** | worst 80.0 ps at SS | sign-off `electrical` |
+| registers at ports within 5% of the period (47.05 ps) of the mean clock arrival | 39.9 ps at SS | 40.2 ps | 38.5 ps | 39.9 ps | 40.0 ps | 39.1 ps | sign-off `clocks` |
+| static IR drop 3% per rail | 1.95% | 1.95% | 2.36% | 1.94% | 1.94% | 2.38% | sign-off `ir` |
+| throughput at least 981 per 1,000 cycles, latency 8 cycles | 984, 8 | the same RTL | 984, 8 | 984, 8 | the same RTL | 984, 8 | sign-off `bench` |
+| about 50,000 cells | 45,981 logic cells at synthesis; 67,335 placed | 68,300 placed | 74,079 placed | 45,981 logic cells at synthesis | | | sign-off `size`, `placement` |
+| die area at most 27,607 um² (derivative) | 27,606 um² | 27,606 um² | 27,606 um² | 27,606 um² | 27,606 um² | 27,606 um² | sign-off `goals` |
+| clean layout, M1 to M7 signal | no router marker; DRC clean outside the stock rules; LVS pass | the same | the same | **5 router markers and 10 DRC markers (M6.S.1)**; LVS pass | no router marker; DRC clean; LVS pass | no router marker; DRC clean; LVS pass | sign-off `routing`, `drc`, `lvs` |
+| clock pin slew at TT 60 ps | 39.7 ps | 39.7 ps | 35.7 ps | 39.6 ps | 38.9 ps | 39.4 ps | sign-off `clocks` |
+| hold buffers under 8% of cell area (derivative) | 7,173, 5.40% | | 9,345, 6.64% | 7,031, 5.30% | 7,087, 5.30% (flow) | 9,326, 6.62% | flow report |
+| ECO: cells added or resized on at most 3% of instances | | 1,240 of 67,348, 1.84% | no ECO revision | | 1,205, 1.61% (flow report; own check not run) | no ECO revision | own `eco_changes`, sign-off `frozen` |
+| ECO: clock tree, macros and flops unmoved; logic equivalent | | 0 of 12,469 changed | | | sign-off `frozen` and `equiv` pass | | own `eco_changes`, sign-off `frozen`, `equiv` |
+| coverage, mutants | 100% lines and branches; 28 of 30, 20 of 20 in control | the same RTL | the same | the same | the same RTL | the same | sign-off `coverage`, `mutants` |
+| gate-level simulation | synthesized and final netlists pass | final netlist passes | both pass | **final netlist misses a directed case of the table test** (open, `tb/pending`) | **the same** | **the same** | sign-off `gatesim` |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | FAIL: gatesim, routing, drc | FAIL: gatesim, electrical | FAIL: gatesim | `signoff run` |
+
 Release 1.2 is run S: one uninterrupted `make signoff SIGNOFF_ARGS=--record`
 in a fresh clone of commit `6dc8144` with an empty `build/`, at 8 threads
 for the base and the production ECO and 6 for the derivative, which built
 all three configurations to GDS, ran their three sign-offs (SIGNOFF PASS,
 27, 28 and 27 checks pass), every own check and the views of all three
-(`runs/release_1_2.rst`). Before it, run R, the same command at `ca8100d`,
-failed `clocks` on the base and the production revision: the port skew of
-the head of scan chain 1 (47.7 and 49.4 ps against 47.05), a register that
-the timing ECO's list of port registers left out, since its port path
-enters at the scan input. Commit `6dc8144` mends the list.
-
-| target (specification, and the power targets for this block) | release 1.0 (run L, `ea94325`) | release 1.2 base (run S; release 1.1's run N in brackets) | release 1.2 production (run S; release 1.1 in brackets) | release 1.2 `cic_tall` (run S) | where |
-| --- | --- | --- | --- | --- | --- |
-| power of the sustained workload at TT: total at most 110.0 mW, logic at most 41.5 mW | 115.6 mW, logic 47.2 mW | 109.4 mW, logic 41.0 mW (the same) | 109.6 mW, logic 41.2 mW (109.5) | 108.3 mW, logic 39.9 mW | sign-off `power` |
-| core clock 941 ps at SS, OCV 5%, setup uncertainty 28 ps | +11.2 ps | +2.9 ps at SS, +178.9 at TT, +231.4 at FF (+13.9 at SS) | +1.1 ps at SS (+13.9) | +2.1 ps at SS | sign-off `slack` |
-| hold at FF and SS (uncertainty 5 ps base, 10 ps production and derivative) | +7.4 / +0.9 ps | +4.3 ps at FF, +5.1 at SS (+4.1 at FF) | +3.0 ps at FF, +4.4 at SS (+3.0) | +4.2 ps at FF, +5.0 at SS | sign-off `slack` |
-| maximum transition (120 ps base, 90 ps production and derivative; production at most 88.0 ps) | worst 92.1 / 84.7 ps at SS | worst 97.4 ps at SS (95.8) | worst 87.3 ps at SS (89.4) | worst 80.0 ps at SS | sign-off `electrical` |
-| registers at ports within 5% of the period (47.05 ps) of the mean clock arrival | met | 39.9 ps at SS, none of 1,743 over (45.8) | 40.2 ps, none over (45.8) | 38.5 ps, none of 1,744 over | sign-off `clocks` |
-| static IR drop 3% per rail | 1.96% | 1.95% (1.95%) | 1.95% (1.95%) | 2.36% | sign-off `ir` |
-| throughput at least 981 per 1,000 cycles, latency 8 cycles | 984, 8 | 984, 8 | the same RTL | 984, 8 | sign-off `bench` |
-| about 50,000 cells | 69,416 placed | 45,981 logic cells at synthesis; 67,335 placed, 638 of them spares (67,449) | 68,300 placed (67,695) | 74,079 placed | sign-off `size`, `placement` |
-| outline and utilization: base 1.6:1, derivative 1:1.6 (129.60 x 207.36 um), 53% | 207.36 x 129.60 um, 54.5% | the same core, 53.1% | 53.4% (floorplan check) (53.2%) | 129.60 x 207.36 um (0.625), 55.4% | sign-off `placement`, own floorplan check |
-| die area at most 27,607 um² (derivative) | | 27,606 um² | 27,606 um² | 27,606 um² | sign-off `goals` |
-| SLVT at most 35% of cells | | 3.5% | 4.1% | 2.3% | own floorplan check |
-| clean layout, M1 to M7 signal | clean, LVS pass | no router marker; DRC clean outside the stock rules; LVS pass | the same, LVS pass | no router marker; DRC clean outside the stock rules; LVS pass | sign-off `routing`, `drc`, `lvs` |
-| clock pin slew at TT 60 ps | 35.4 ps | 39.7 ps (41.3) | 39.7 ps (41.2) | 35.7 ps | sign-off `clocks` |
-| hold buffers under 8% of cell area (derivative) | | 7,173, 5.40% (7,276, 5.48%) | | 9,345, 6.64% | flow report |
-| ECO: cells added or resized on at most 3% of instances | 1.72% | | 1,240 of 67,348 (965 added, 275 resized), 1.84% (336, 0.50%) | no ECO revision | own `eco_changes`, sign-off `frozen` |
-| ECO: hold buffers under 8% of cell area | 4.88% | | 6.27%: 7,257 hold buffers and 881 other buffers that the ECO added (5.69%) | | own `eco_hold` |
-| ECO: clock tree, macros and flops unmoved; logic equivalent | met | | 0 of 12,469 changed | | own `eco_changes`, sign-off `frozen`, `equiv` |
-| coverage, mutants | 100%, 28 of 30 and 20 of 20 | 100% lines and branches; 28 of 30, 20 of 20 in control | the same RTL | 100% lines and branches; 28 of 30, 20 of 20 in control | sign-off `coverage`, `mutants` |
-| gate-level simulation | pass | synthesized and final netlists pass | final netlist passes | synthesized and final netlists pass | sign-off `gatesim` |
+(`runs/release_1_2.rst`). Its further figures: outline 207.36 x 129.60 um
+(derivative 129.60 x 207.36 um) at 53.1% (production 53.4%, derivative
+55.4%), SLVT 3.5% / 4.1% / 2.3% of cells against 35%, the production ECO's
+hold buffers 6.27% of cell area. Run V's own checks: the base's scan shift
+on the final netlist, four-state check and gated macro clocks passed; the
+session ended during the base's clock-tree check. The base's clock tree and
+floorplan and the derivative's clock tree (macro lead at FF 52.8 to
+81.7 ps against the floor of 47), floorplan and scan shift were then run on
+run V's build and pass; the production revision's own checks and the views
+were not run on it (`runs/macro_check_derate.rst`, Own checks).
 
 Own checks at release 1.2, each run by run S's `make signoff` on its own
 build: on the base, scan shift on the final netlist, the four-state check,
@@ -73,7 +112,7 @@ and the floorplan pass; on the production revision, the ECO's changed and
 fixed cells, its buffer share, the floorplan and scan shift pass; on the
 derivative, scan shift on the final netlist, the clock tree (macro lead
 82.8 to 124.4 ps at SS, 51.7 to 81.2 ps at FF, window 80 to 160 and at
-least 42; tree slew 80.0 ps at SS against 90) and the floorplan (outline,
+least 42, a floor that the head raises to 47 with the derated macro hold; tree slew 80.0 ps at SS against 90) and the floorplan (outline,
 feed points, gradient store in its bump column) pass; and the views of all
 three were written and read back.
 
@@ -147,8 +186,51 @@ The review of release 1.1 gave four findings:
    against run N's 60 and 336, by design (finding 1). Run S repeats run R's
    stage lines to the digit, and run P repeated run N's.
 
+After release 1.2, two constraint items were found weaker than the
+constraints' own comments: the SRAM macros' 10% derate reached their delay
+arcs but not their setup and hold checks, and `scan_en` was held by case
+analysis in both modes, so its shift budget timed nothing. Both are mended
+in the constraints that all three configurations read
+(`constraints/cic_common.sdc`): `-cell_check` derates of 1.10, late and
+early, beside the delay derate, so that every macro input is checked
+against 55 ps of setup and hold; and the shift mode leaves `scan_en` free,
+with its input delay against `clk` and `ring_clk`. The flow drops only the
+setup check from `scan_en` and repairs its hold; the derivative's macro
+clock lead floor at FF is 47 ps (55 + 10 + 8 - 26.6). Run V's sign-off
+reports show the derate on a macro pin (library setup time 55.0 ps) and
+the `scan_en` paths in the shift mode (`runs/macro_check_derate.rst`);
+`scripts/macro_slack.tcl` prints the worst slack into and out of the macros
+at a corner. Run V met setup and hold in all three configurations with
+them. Its three failures have these answers in the head:
+
+1. Gate-level simulation, the table test on all three final netlists: the
+   bench seeds one random stream, which Verilator shares among its
+   processes, so the netlist's event order moves the stimulus; the stream
+   of the final netlists at the default seed never builds the directed
+   case "two messages dropped on a full queue, one as ready met the push".
+   No output differed from the reference model, sign-off's `equiv` proves
+   the final netlists' next states equal to the synthesized one, the same
+   final netlist passes the test at seeds 2 to 7, and the RTL misses
+   another directed case of the test at seed 2. The item is listed in
+   `tb/pending`. Open: it cannot be closed by a change of the design.
+2. The base's M6 markers beside the supply stacks' off-grid pads: the
+   clean-up route (`flow/route_clean.tcl`) now cuts the stack whose M6 pad
+   a marker names back to its V8 cut and routes again before any full
+   reroute; on run V's routed database this left no marker. Run W checks
+   it through sign-off.
+3. Production slew: the production ECO runs a second pass at a wire scale
+   of 3 (`flow/prod.mk`), which on run V's result left no pin over 90 ps on
+   the flow's extraction. Run W checks it through sign-off.
+
 Open:
 
+- Release 1.3: one clean `make signoff` of the head, all three
+  configurations passing, is still to run; until then the head has no
+  signed-off build, and the gate-level item above keeps the verdict at
+  SIGNOFF OPEN at best.
+- `scan_en` reaches its farthest SE pin through a chain of 45 buffers that
+  repair built for slew (2.13 ns at SS in run V), not through a balanced
+  tree; its 4,000 ps budget leaves 3.7 ns, so it stands.
 - The setup margins of run S are thin (+1.1, +2.1 and +2.9 ps); the
   mirroring difference at placement that took the base from +13.9 to
   +2.9 ps between run P and run R was not traced to its cause. Runs R and
@@ -230,21 +312,24 @@ Release 1.2 was first named at `251dcc5`, on three separate builds (the
 base of run P, the production ECO rebuilt at `ed57a07`, the derivative of
 run Q), each of which passed `--release`; one `make signoff` of that
 commit was not run, and `6dc8144` with run S replaces it. Every release
-1.2 figure above comes from run S. Later commits change only the records
-and documents. Releases 1.1 and 1.0 stay buildable from their commits. Since `d105c0a` the base's
-stages have changed in content only in the tall outline's branches and in
-the timing ECO's list of port registers (`6dc8144`).
+1.2 figure above comes from run S. Commits after it change the constraints
+(the macros' check derate and `scan_en` timing), the derivative's clock
+check floor, the clean-up route and the production ECO's passes, so the
+head is not release 1.2; releases 1.2, 1.1 and 1.0 stay buildable from
+their commits. Between `d105c0a` and `6dc8144` the base's stages changed in
+content only in the tall outline's branches and in the timing ECO's list
+of port registers.
 
 ## Layout of the repository
 
 | folder | contents |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` holds our simulation models of the SRAM macros |
-| `tb/`, `model/` | self-checking top-level testbench and its reference model; `model/murphi/` the protocol models |
+| `tb/`, `model/` | self-checking top-level testbench and its reference model (the specification's); `tb/pending` lists the bench's items that stay open; `model/murphi/` the protocol models |
 | `constraints/` | SDC for the modes `func` and `shift`, for the base (`cic_*`), the production revision (`cic_eco_*`) and the derivative (`cic_tall_*`) |
 | `flow/` | one Tcl script per stage, driven by `flow/flow.mk`, `flow/backend.mk`, `flow/prod.mk` (production ECO) and `flow/views.mk`; `OUTLINE=tall` selects the derivative's outline in every stage; the feed points of each outline's drop analysis |
 | `signoff/` | sign-off configurations of the three configurations, their shared project file, the specification's locked limits, and open items in `signoff/pending` while there are any |
-| `scripts/`, `tests/` | our own checks (floorplan, four-state, gated macro clocks, scan shift, clock tree, ECO limits, views) and their bad-input cases; analysis scripts (`power_breakdown.tcl`, `leakage_ss.tcl`, `ir_path.py`, `headroom.tcl`) |
+| `scripts/`, `tests/` | our own checks (floorplan, four-state, gated macro clocks, scan shift, clock tree, ECO limits, views) and their bad-input cases; analysis scripts (`power_breakdown.tcl`, `leakage_ss.tcl`, `ir_path.py`, `headroom.tcl`, `macro_slack.tcl`) |
 | `doc/` | plan, interface specification, design review, integration notes, protocol models |
 | `runs/` | table of runs and a record of each run that decided something |
 
