@@ -29,7 +29,8 @@ proc route_markers {drc_report} {
 # macro has a stack at each M9 strap that crosses it, two or three, and the
 # M8 straps meet the M9 straps in arrays of V8 cuts, so the stack whose M6
 # pad a marker names loses its cuts and pads from V4 to V7, its bar keeps
-# the others, and the router routes again; its V8 cut and M8 patch stay.
+# the others, and the second route takes the marker; its V8 cut and M8
+# patch stay.
 # Sign-off's drop analysis judges the grid without it. Returns the number
 # of stacks cut back.
 proc clear_marker_stacks {drc_report} {
@@ -84,23 +85,20 @@ proc clear_marker_stacks {drc_report} {
 # run J it left 539 in the message queue by the south edge, and a second
 # route took them only to 465 in five rounds, so past ROUTE_CLEAN_MARKERS
 # every signal wire goes and the router starts again on the stored guides.
-# Markers that the second route leaves beside a supply stack's M6 pad take
-# that stack back to its V8 cut (clear_marker_stacks), and the router
-# routes again; whatever is left then sends every signal wire as well.
+# Ahead of the second route, each marker beside a supply stack's M6 pad
+# takes that stack back to its V8 cut (clear_marker_stacks); whatever the
+# second route leaves then sends every signal wire as well.
 set markers [route_markers $reports/7_route_drc.rpt]
 utl::info FLW 95 "$markers routing violations after routing the changed nets"
 set report $reports/7_route_drc.rpt
 set_flow_routing
 if {$markers && $markers <= $::env(ROUTE_CLEAN_MARKERS)} {
+  # Before the router's first call in this session: in run W a stack cut
+  # back after the second route, in the same session, still drew its marker
+  clear_marker_stacks $report
   set report $reports/7_route_clean_drc.rpt
   detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $report \
     -output_maze $build/logs/7_route_clean_maze.log -verbose 1
-  set markers [route_markers $report]
-}
-if {$markers && [clear_marker_stacks $report]} {
-  set report $reports/7_route_stacks_drc.rpt
-  detailed_route -droute_end_iter $::env(ROUTE_ITERATIONS) -output_drc $report \
-    -output_maze $build/logs/7_route_stacks_maze.log -verbose 1
   set markers [route_markers $report]
 }
 if {$markers} {

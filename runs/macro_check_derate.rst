@@ -282,16 +282,21 @@ taken:
   breaks M6's width table (32, 160, 288 nm ...) and takes 72 nm of
   spacing, 21,420 markers in the first round;
 - on run V's ``7_2_routed.odb``, the clean-up's second route with 20
-  rounds in place of 9 (run W's first attempt, at 8 threads): the markers
+  rounds in place of 9 (run W's first attempt, at 8 threads; a first try at
+  growing the pads was stopped before it routed): the markers
   went 6, 3, 2 and 1 in rounds 5, 7 and 9 exactly as in run V, and the one
   left (VSS at 174.106, 73.248 um) stayed through round 21.
 
 Taken: the stack whose M6 pad a marker names is cut back to its V8 cut
 (its V4 to V7 cuts and its M5, M6 and M7 pads go; its bar keeps its other
-stacks, and the M8 and M9 straps meet in arrays of V8 cuts), and the router
-routes again before any full reroute. On ``7_route.odb`` this cut back five
-stacks (the two markers at one VSS pad share it) and the router's first
-round left no marker.
+stacks, and the M8 and M9 straps meet in arrays of V8 cuts), ahead of the
+clean-up's second route. On ``7_route.odb`` in a new session this cut back
+five stacks (the two markers at one VSS pad share it) and the router's
+first round left no marker. Run W's second attempt cut the stacks back
+after the second route, in the same session: the router still drew the
+marker at the removed pad and found one more beside the next pad, two in
+all, so the flow cuts the stacks back before the router's first call in
+the session (run W's third attempt, below).
 
 Production slew
 ---------------
