@@ -408,3 +408,50 @@ The production revision's own checks on this build pass: changed cells
 1,300 of 67,193 (1,000 added, 300 resized, 1.93% against 3%), fixed cells
 0 of 12,469, hold buffers 6.23% of cell area (8,031 cells), floorplan
 (utilization 53.4%, SLVT 4.1%) and scan shift on the final netlist.
+
+Base: the clean-up route of ``0933ab9`` on run V's repaired database
+(``7_2_routed.odb``, six markers), at 8 threads, then the timing ECO, the
+final stage, the GDS and sign-off (``signoff run signoff/cic.toml``). Six
+stacks were cut back (four VSS, two VDD, over the sketch's row-3 macro) and
+the second route ended in its first round with no marker, so no full
+reroute ran. Flow lines: clean-up +10.2 / +7.0 ps, final +11.2 / +5.8 ps,
+7,031 hold buffers (5.30%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - run V base
+     - run W base
+   * - setup at SS
+     - +8.8 *e*
+     - +11.2 *e* (the table's address into its macro)
+   * - hold at FF / SS
+     - +5.5 / +5.9 *e*
+     - +5.8 / +5.2 *e* (a sketch macro's read data)
+   * - hold into a macro at FF (``scripts/macro_slack.tcl``)
+     - +39.6 *e*
+     - +39.1 *e*
+   * - ``scan_en`` setup in shift at SS
+     - +3,689.8
+     - +3,681.8
+   * - worst slew at SS (120)
+     - 102.7
+     - 95.3
+   * - port skew of ``clk`` at SS; clock pin slew at TT
+     - 39.9; 39.6
+     - 39.9; 40.6
+   * - power at TT; drop VDD / VSS
+     - 109.3 mW; 1.29% / 1.94%
+     - 109.3 mW; 1.29% / 1.94%
+   * - routing, DRC, LVS
+     - 5 router and 10 DRC markers; LVS pass
+     - clean; DRC pass; LVS pass
+   * - verdict
+     - FAIL: gatesim, routing, drc
+     - FAIL: record; open: gatesim (``tb/pending``); 26 checks pass
+
+The six stacks cut back leave the static drop where it was to the
+hundredth of a percent. Run W's production revision was built on run V's
+base, not on run W's, and the derivative was not rebuilt (its clean-up
+found no marker in run V, so the head's flow leaves it as it was).

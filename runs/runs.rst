@@ -447,3 +447,11 @@ record check compares every later run with it.
      - 0
      - base: 5 router markers, 10 DRC markers (M6.S.1); production and derivative clean; lvs pass (all three)
      - SIGNOFF FAIL on all three: gatesim (the bench's table test on the final netlists), base routing and drc, production electrical (6 pins up to 94.4 ps at SS); 109.3 / 109.6 / 108.3 mW; scan_en +3,689.8 ps in shift
+   * - run W: the head's flow on copies of run V's databases: the base from the clean-up route (0933ab9), the production revision's second pass on run V's production database (macro_check_derate)
+     - base and production to GDS, their sign-offs, the production revision's own checks
+     - base +11.2, production +9.2 (sign-off; macro pins, estimates)
+     - 0
+     - +5.8 / +3.0 at FF (sign-off)
+     - 0
+     - router 0, drc clean, lvs pass (both)
+     - base and production: every check passes but record (release 1.2's record, before scan_en was timed) and gatesim (open in tb/pending); six supply stacks cut back; production worst slew 81.9 ps, ECO 1.93% of instances

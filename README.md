@@ -18,10 +18,10 @@ production values for chip floorplans that stack the pipes in columns.
 
 ![routed layout](runs/closure.png)
 
-The base's final database of run S, release 1.2's build (207.36 x 129.60 um
-core), made by
+The base's final database of run W (run V's build with the head's
+clean-up route, 207.36 x 129.60 um core), made by
 `make layout-picture PICTURE_DB=build/cic/8_final.odb PICTURE_PNG=runs/closure.png`
-on run S's build:
+on run W's build:
 macros dark grey, flops coloured by unit (sketch blue, gradient monitor
 green, table red, message queue orange, descriptor pipe purple,
 pass-through brown, registers pink), other logic light grey. The gradient
@@ -55,8 +55,11 @@ two are in the head (`f2e0db2`, see Status). Run W checks them on copies of
 run V's databases: the production revision's second pass, signed off,
 passes every check but the record (written by release 1.2's run, before
 `scan_en` was timed) and the listed gate-level item, with its worst slew
-at 81.9 ps; the base from the clean-up route on is in
-`runs/macro_check_derate.rst` (Run W).
+at 81.9 ps; the base from the clean-up route on (`0933ab9`), signed off,
+routes clean after six supply stacks over one sketch macro are cut back,
+with setup +11.2 ps *est.* at SS and hold +5.8 ps at FF, and passes every
+check but the same two (`runs/macro_check_derate.rst`, Run W). Run W is
+not a clean build and makes no release.
 
 Figures marked *est.* rest on the macros' typical-only view: the path
 starts or ends at an SRAM macro. Release 1.2's records name the worst setup
@@ -216,18 +219,22 @@ them. Its three failures have these answers in the head:
 2. The base's M6 markers beside the supply stacks' off-grid pads: the
    clean-up route (`flow/route_clean.tcl`) now cuts the stack whose M6 pad
    a marker names back to its V8 cut and routes again before any full
-   reroute; on run V's routed database this left no marker. Run W checks
-   it through sign-off.
+   reroute; on run V's repaired database (run W) the second route then
+   ended with no marker, and sign-off's routing, DRC, LVS and drop checks
+   pass.
 3. Production slew: the production ECO runs a second pass at a wire scale
-   of 3 (`flow/prod.mk`), which on run V's result left no pin over 90 ps on
-   the flow's extraction. Run W checks it through sign-off.
+   of 3 (`flow/prod.mk`); on run V's result (run W) sign-off's electrical
+   check passes, worst 81.9 ps at SS.
 
 Open:
 
-- Release 1.3: one clean `make signoff` of the head, all three
-  configurations passing, is still to run; until then the head has no
-  signed-off build, and the gate-level item above keeps the verdict at
-  SIGNOFF OPEN at best.
+- Release 1.3: one clean `make signoff SIGNOFF_ARGS=--record` of the head
+  is still to run. Run W's sign-offs also fail the record check, since
+  `runs/signoff.csv` is release 1.2's and the shift mode now times
+  `scan_en` (60,470 timed endpoints against 49,364, 22,564 excepted
+  against 352); the clean run writes the record again. Until then the head
+  has no signed-off build, and the gate-level item keeps the verdict at
+  SIGNOFF OPEN at best, so `--release` cannot pass while it stands.
 - `scan_en` reaches its farthest SE pin through a chain of 45 buffers that
   repair built for slew (2.13 ns at SS in run V), not through a balanced
   tree; its 4,000 ps budget leaves 3.7 ns, so it stands.
