@@ -106,6 +106,45 @@ module cic_tb;
     $finish;
   endtask
 
+  // ---------------------------------------------------------------- random streams
+  // The bench draws from generators of its own, one for the test and one for
+  // each driver process, so that its stimulus follows +seed alone. Verilator
+  // serves $urandom to every process from one generator, so the order of the
+  // draws would follow the compiled model's order of events, which differs
+  // between the RTL and a netlist.
+  localparam int STREAM_TEST = 0;
+  localparam int STREAM_CORE = 1;
+  localparam int STREAM_RING = 2;
+
+  bit [63:0] stream_state [3];
+
+  function automatic void seed_streams(int value);
+    foreach (stream_state[i]) stream_state[i] = {32'(value), 32'(i)};
+  endfunction
+
+  // splitmix64
+  function automatic bit [31:0] draw_from(int stream);
+    bit [63:0] z;
+    stream_state[stream] += 64'h9E3779B97F4A7C15;
+    z = stream_state[stream];
+    z = (z ^ (z >> 30)) * 64'hBF58476D1CE4E5B9;
+    z = (z ^ (z >> 27)) * 64'h94D049BB133111EB;
+    return 32'((z ^ (z >> 31)) >> 32);
+  endfunction
+
+  // Uniform over 0 to limit, as $urandom_range(limit)
+  function automatic int unsigned draw_range_from(int stream, int unsigned limit);
+    return int'((64'(draw_from(stream)) * (64'(limit) + 1)) >> 32);
+  endfunction
+
+  function automatic bit [31:0] draw();
+    return draw_from(STREAM_TEST);
+  endfunction
+
+  function automatic int unsigned draw_range(int unsigned limit);
+    return draw_range_from(STREAM_TEST, limit);
+  endfunction
+
   // ---------------------------------------------------------------- clocks
   initial begin
     clk = 0;
@@ -174,30 +213,30 @@ module cic_tb;
     if (desc_fifo.size() > 0 && desc_fifo[0] == IDLE_CYCLE) begin
       void'(desc_fifo.pop_front());
       desc_in_valid = 0;
-      desc_in_data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      desc_in_data = {draw_from(STREAM_CORE), draw_from(STREAM_CORE), draw_from(STREAM_CORE), draw_from(STREAM_CORE), draw_from(STREAM_CORE), draw_from(STREAM_CORE)};
     end else if (desc_fifo.size() > 0 && offer_allowed()
-        && (desc_in_valid || desc_gap_percent == 0 || $urandom_range(99) >= desc_gap_percent)) begin
+        && (desc_in_valid || desc_gap_percent == 0 || draw_range_from(STREAM_CORE, 99) >= desc_gap_percent)) begin
       desc_in_valid = 1;
       desc_in_data = desc_fifo[0];
     end else begin
       desc_in_valid = 0;
-      desc_in_data = {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+      desc_in_data = {draw_from(STREAM_CORE), draw_from(STREAM_CORE), draw_from(STREAM_CORE), draw_from(STREAM_CORE), draw_from(STREAM_CORE), draw_from(STREAM_CORE)};
     end
 
     if (depth_fifo.size() > 0 && (!depth_guard_enable || offer_allowed())
-        && (depth_valid || depth_gap_percent == 0 || $urandom_range(99) >= depth_gap_percent)) begin
+        && (depth_valid || depth_gap_percent == 0 || draw_range_from(STREAM_CORE, 99) >= depth_gap_percent)) begin
       depth_valid = 1;
       depth_data = depth_fifo[0];
     end else begin
       depth_valid = 0;
-      depth_data = {$urandom, $urandom};
+      depth_data = {draw_from(STREAM_CORE), draw_from(STREAM_CORE)};
     end
 
     if (cim_ready_percent < 0) cim_ready = (model.edge_count + 1 == cim_ready_edge);
-    else cim_ready = $urandom_range(99) < cim_ready_percent;
+    else cim_ready = draw_range_from(STREAM_CORE, 99) < cim_ready_percent;
 
-    if (pass_random) for (int i = 0; i < 18; i++) pass_in[i*32 +: 32] = $urandom;
-    scan_in = 16'($urandom);
+    if (pass_random) for (int i = 0; i < 18; i++) pass_in[i*32 +: 32] = draw_from(STREAM_CORE);
+    scan_in = 16'(draw_from(STREAM_CORE));
   end
 
   // ---------------------------------------------------------------- core-side monitor
@@ -282,7 +321,7 @@ module cic_tb;
       ring_in_data = ring_tx_data.pop_front();
     end else begin
       ring_in_valid = 0;
-      ring_in_data = $urandom;
+      ring_in_data = draw_from(STREAM_RING);
     end
   end
 
@@ -452,7 +491,7 @@ module cic_tb;
   task automatic ring_idle(int cycles);
     repeat (cycles) begin
       ring_tx_valid.push_back(0);
-      ring_tx_data.push_back($urandom);
+      ring_tx_data.push_back(draw());
     end
   endtask
 
@@ -469,7 +508,7 @@ module cic_tb;
     if (hop == 0) begin
       accesses[tag] = '{1, write, address, data, 4'b1111, 0, 0, 0, 0, 0, -1, -1};
     end
-    ring_frame({write ? RING_WRITE : RING_READ, hop, address, tag, 2'(($urandom_range(3))), 2'(($urandom_range(3)))}, data);
+    ring_frame({write ? RING_WRITE : RING_READ, hop, address, tag, 2'((draw_range(3))), 2'((draw_range(3)))}, data);
     return tag;
   endfunction
 
@@ -546,9 +585,9 @@ module cic_tb;
 
   // ---------------------------------------------------------------- descriptors, updates and keys
   function automatic bit [175:0] descriptor(bit [127:0] key, bit [5:0] queue, bit [13:0] length);
-    bit [12:0] ingress = 13'($urandom);
-    bit [2:0]  priority_code = 3'($urandom);
-    bit [11:0] tag = 12'($urandom);
+    bit [12:0] ingress = 13'(draw());
+    bit [2:0]  priority_code = 3'(draw());
+    bit [11:0] tag = 12'(draw());
     return {tag, length, queue, priority_code, ingress, key};
   endfunction
 
@@ -557,7 +596,19 @@ module cic_tb;
   endfunction
 
   function automatic bit [127:0] random_key();
-    return {$urandom, $urandom, $urandom, $urandom};
+    return {draw(), draw(), draw(), draw()};
+  endfunction
+
+  // A random key whose set keeps a free way for it after the keys in taken
+  function automatic bit [127:0] key_with_room(bit [127:0] taken [$]);
+    bit [127:0] key;
+    int         ways;
+    do begin
+      key = random_key();
+      ways = model.live_ways(set_of(key));
+      foreach (taken[i]) if (set_of(taken[i]) == set_of(key)) ways++;
+    end while (ways >= 4);
+    return key;
   endfunction
 
   // A random key that meets parity equations over GF(2): the hashes are linear in the key
@@ -767,7 +818,7 @@ module cic_tb;
   task automatic core_reset(int length);
     rst_n = 0;
     repeat (length) @(posedge clk);
-    #($urandom_range(300) / 1000.0);
+    #(draw_range(300) / 1000.0);
     rst_n = 1;
   endtask
 
@@ -777,13 +828,13 @@ module cic_tb;
     ring_rst_n = 0;
     fork
       begin
-        repeat (12 + $urandom_range(4)) @(posedge clk);
-        #($urandom_range(300) / 1000.0);
+        repeat (12 + draw_range(4)) @(posedge clk);
+        #(draw_range(300) / 1000.0);
         rst_n = 1;
       end
       begin
-        repeat (8 + $urandom_range(3)) @(posedge ring_clk);
-        #($urandom_range(1500) / 1000.0);
+        repeat (8 + draw_range(3)) @(posedge ring_clk);
+        #(draw_range(1500) / 1000.0);
         ring_rst_n = 1;
       end
     join
@@ -843,16 +894,16 @@ module cic_tb;
     total_weight = 0;
     for (int i = 0; i < 240; i++) begin
       flow_t f;
-      int port = $urandom_range(15);
+      int port = draw_range(15);
       f.key = random_key();
-      f.queue = {4'(port), 2'($urandom_range(2))};
+      f.queue = {4'(port), 2'(draw_range(2))};
       f.weight = i < 24 ? 40 : 2;
-      f.length = i < 24 ? 14'(1200 + $urandom_range(7800)) : 14'(64 + $urandom_range(900));
+      f.length = i < 24 ? 14'(1200 + draw_range(7800)) : 14'(64 + draw_range(900));
       flows.push_back(f);
       total_weight += f.weight;
     end
     for (int q = 0; q < 64; q++) begin
-      depth[q] = 24'($urandom_range(20000));
+      depth[q] = 24'(draw_range(20000));
       trend[q] = (q % 5 == 0) ? 90 : -20;
     end
 
@@ -869,22 +920,22 @@ module cic_tb;
     for (int cycle = 0; cycle < 6000; cycle++) begin
       if (desc_fifo.size() < 4)
         for (int n = 0; n < 4; n++) begin
-          int pick = $urandom_range(total_weight - 1);
+          int pick = draw_range(total_weight - 1);
           int i = 0;
           while (pick >= flows[i].weight) begin
             pick -= flows[i].weight;
             i++;
           end
-          send(flows[i].key, flows[i].queue, 14'(flows[i].length + $urandom_range(40)));
+          send(flows[i].key, flows[i].queue, 14'(flows[i].length + draw_range(40)));
         end
       if (depth_fifo.size() < 2) begin
-        int q = $urandom_range(63);
-        int step = trend[q] + $signed($urandom_range(400)) - 200;
-        if (q % 4 == 3) step = $signed($urandom_range(12000)) - 6000;
+        int q = draw_range(63);
+        int step = trend[q] + $signed(draw_range(400)) - 200;
+        if (q % 4 == 3) step = $signed(draw_range(12000)) - 6000;
         if (int'(depth[q]) + step < 0) depth[q] = 0;
         else if (int'(depth[q]) + step > 200000) depth[q] = 200000;
         else depth[q] = 24'(int'(depth[q]) + step);
-        if ($urandom_range(99) < 2) trend[q] = -trend[q];
+        if (draw_range(99) < 2) trend[q] = -trend[q];
         update(6'(q), depth[q]);
       end
       cycles(1);
@@ -942,7 +993,7 @@ module cic_tb;
   // A new flow on these counters, in a set that still has a free way
   function automatic bit [127:0] probe_flow(bit [9:0] index [SKETCH_ROWS]);
     int set;
-    do set = $urandom_range(255); while (model.live_ways(8'(set)) > 2);
+    do set = draw_range(255); while (model.live_ways(8'(set)) > 2);
     return key_on_counters(index, set);
   endfunction
 
@@ -992,17 +1043,17 @@ module cic_tb;
       bit         loaded;
       // a word whose counters earlier heavy flows left low
       do begin
-        word = 7'($urandom);
+        word = 7'(draw());
         loaded = 0;
         for (int lane = 0; lane < 8; lane++) if (model.sketch[row][{word, 3'(lane)}] > 4096) loaded = 1;
       end while (loaded);
       for (int lane = 0; lane < 8; lane++) begin
         bit [9:0]   index [SKETCH_ROWS];
         bit [127:0] heavy;
-        for (int r = 0; r < SKETCH_ROWS; r++) index[r] = 10'($urandom);
+        for (int r = 0; r < SKETCH_ROWS; r++) index[r] = 10'(draw());
         index[row] = {word, 3'(lane)};
         lane_key[lane] = key_on_counters(index);
-        do index[row] = 10'($urandom); while (index[row][9:3] == word);
+        do index[row] = 10'(draw()); while (index[row][9:3] == word);
         heavy = key_on_counters(index);
         repeat (3) send(heavy, queue, 14'd16383);
         order.push_back(lane);
@@ -1016,20 +1067,20 @@ module cic_tb;
           waited += 4;
         end
         reached(model.sweep_state == PASS_ACTIVE && model.sweep_step == word, "sweep step of the lanes' word ahead");
-        wait_accept_phase(36 + $urandom_range(8));
+        wait_accept_phase(36 + draw_range(8));
         // six rounds of all lanes, so that every lane meets the step's slot at many distances
         repeat (6) begin
           order.shuffle();
-          foreach (order[i]) send(lane_key[order[i]], queue, 14'(40 + $urandom_range(200)));
-          if ($urandom_range(1) == 0) idle_cycles(1);
+          foreach (order[i]) send(lane_key[order[i]], queue, 14'(40 + draw_range(200)));
+          if (draw_range(1) == 0) idle_cycles(1);
         end
       end else begin
         // every lane once back to back, then at random distances with gaps
         order.shuffle();
-        foreach (order[i]) send(lane_key[order[i]], queue, 14'(40 + $urandom_range(600)));
+        foreach (order[i]) send(lane_key[order[i]], queue, 14'(40 + draw_range(600)));
         for (int i = 0; i < 16; i++) begin
-          send(lane_key[$urandom_range(7)], queue, 14'(40 + $urandom_range(600)));
-          if ($urandom_range(2) == 0) idle_cycles(1 + $urandom_range(3));
+          send(lane_key[draw_range(7)], queue, 14'(40 + draw_range(600)));
+          if (draw_range(2) == 0) idle_cycles(1 + draw_range(3));
         end
       end
       drain();
@@ -1107,7 +1158,7 @@ module cic_tb;
     // random traffic on shared counters with the sweep running
     ring_write(REG_CTRL, ctrl_word(1, 3, 2, 0, 3));
     for (int i = 0; i < 12; i++) keys.push_back(i % 3 == 2 ? neighbour_key(keys[i-1]) : random_key());
-    for (int i = 0; i < 600; i++) send(keys[$urandom_range(keys.size() - 1)], quiet_queue, 14'($urandom_range(16383)));
+    for (int i = 0; i < 600; i++) send(keys[draw_range(keys.size() - 1)], quiet_queue, 14'(draw_range(16383)));
     drain();
     foreach (keys[i]) probe_estimate(keys[i]);
     counters_check();
@@ -1159,7 +1210,7 @@ module cic_tb;
         do heavy = key_with_row(r, row_index(light, r) ^ (10'd1 << b)); while (row_index(heavy, (r + 1) % SKETCH_ROWS) == row_index(light, (r + 1) % SKETCH_ROWS));
         repeat (3) send(heavy, quiet_queue, 14'd16000);
         boost_other_rows(light, r, quiet_queue);
-        send(light, quiet_queue, 14'(200 + $urandom_range(500)));
+        send(light, quiet_queue, 14'(200 + draw_range(500)));
         probe_estimate(light);
       end
 
@@ -1190,7 +1241,7 @@ module cic_tb;
     // a set index one bit away is another set, so a fifth flow still finds a way
     for (int b = 0; b < 8; b++) begin
       bit [7:0] set;
-      do set = 8'($urandom);
+      do set = 8'(draw());
       while (model.live_ways(set) != 0 || model.live_ways(set ^ (8'd1 << b)) != 0 || set inside {used} || (set ^ (8'd1 << b)) inside {used});
       used.push_back(set);
       used.push_back(set ^ (8'd1 << b));
@@ -1203,7 +1254,7 @@ module cic_tb;
 
   // ---------------------------------------------------------------- run: flow table, buffer and messages
   task automatic test_table();
-    bit [127:0] a, k, f [$], fill [$];
+    bit [127:0] a, k, f [$], fill [$], none [$];
     bit [7:0]   set;
     longint     accepted_at;
     longint     base_insert, base_hit, base_refused, base_pass;
@@ -1233,7 +1284,7 @@ module cic_tb;
             "insert then hits for one flow, and two flows for one key");
 
     // R1: the last free way of a set goes to the first of two new flows
-    set = 8'($urandom);
+    do set = 8'(draw()); while (model.live_ways(set) != 0);
     for (int i = 0; i < 6; i++) f.push_back(key_in_set(set));
     for (int i = 0; i < 3; i++) send(f[i], {4'(i), 2'd1}, 500);
     wait_buffer_empty();
@@ -1249,7 +1300,7 @@ module cic_tb;
     reached(model.live_ways(set) == 4 && model.outcome_count[ACT_REFUSED] - base_refused == 3, "the last free way taken once, then refusals");
 
     // a full pending-write buffer refuses the ninth insert, then takes it once a write is done
-    for (int i = 0; i < 9; i++) fill.push_back(random_key());
+    for (int i = 0; i < 9; i++) fill.push_back(key_with_room(fill));
     base_refused = model.outcome_count[ACT_REFUSED];
     foreach (fill[i]) send(fill[i], {4'(i), 2'd2}, 700);
     drain();
@@ -1263,14 +1314,14 @@ module cic_tb;
     cim_ready_percent = 0;
     fill.delete();
     for (int i = 0; i < 8; i++) begin
-      fill.push_back(random_key());
+      fill.push_back(key_with_room(fill));
       send(fill[i], {4'(15 - i), 2'd0}, 900);
     end
     wait_buffer_empty();
-    send(random_key(), {4'd4, 2'd1}, 900);
+    send(key_with_room(none), {4'd4, 2'd1}, 900);
     wait_buffer_empty();
     wait_accept_phase(20);
-    send(random_key(), {4'd5, 2'd1}, 900);
+    send(key_with_room(none), {4'd5, 2'd1}, 900);
     while (desc_fifo.size() > 0) cycles(1);
     accepted_at = model.edge_count;
     cim_ready_edge = accepted_at + 7;
@@ -1285,10 +1336,11 @@ module cic_tb;
     wait_buffer_empty();
     guard_enable = 0;
     begin
-      bit [127:0] flow [4];
-      bit [127:0] other = random_key();
+      bit [127:0] flow [$];
+      bit [127:0] other;
       longint     inserted = model.outcome_count[ACT_INSERT];
-      foreach (flow[i]) flow[i] = random_key();
+      for (int i = 0; i < 4; i++) flow.push_back(key_with_room(flow));
+      other = key_with_room(flow);
       wait_accept_phase(20);
       repeat (3) send(flow[0], {4'd10, 2'd0}, 300);
       send(flow[1], {4'd10, 2'd1}, 300);
@@ -1307,7 +1359,7 @@ module cic_tb;
 
     // a flow every cycle across its insert's engine read and RAM write
     begin
-      bit [127:0] flow = random_key();
+      bit [127:0] flow = key_with_room(none);
       longint     inserted = model.outcome_count[ACT_INSERT];
       repeat (220) send(flow, {4'd12, 2'd0}, 300);
       wait_buffer_empty();
@@ -1342,8 +1394,8 @@ module cic_tb;
     model.strict_timing = 0;
     begin
       bit [127:0] pool [$];
-      for (int i = 0; i < 40; i++) pool.push_back(key_in_set(8'($urandom_range(5))));
-      for (int i = 0; i < 1500; i++) send(pool[$urandom_range(pool.size() - 1)], {4'($urandom_range(15)), 2'($urandom_range(2))}, 14'($urandom_range(3000)));
+      for (int i = 0; i < 40; i++) pool.push_back(key_in_set(8'(draw_range(5))));
+      for (int i = 0; i < 1500; i++) send(pool[draw_range(pool.size() - 1)], {4'(draw_range(15)), 2'(draw_range(2))}, 14'(draw_range(3000)));
     end
     drain();
     cim_ready_percent = 100;
@@ -1383,14 +1435,14 @@ module cic_tb;
 
     // back-to-back updates of one queue; GRADIENT_MIN set at the gradient that the last one leaves pins it
     for (int round = 0; round < 48; round++) begin
-      bit [5:0]  q = {4'($urandom_range(15)), 2'($urandom_range(2))};
-      int        count = 1 + $urandom_range(5);
-      bit [23:0] last_depth = 24'(2000 + $urandom_range(9000));
+      bit [5:0]  q = {4'(draw_range(15)), 2'(draw_range(2))};
+      int        count = 1 + draw_range(5);
+      bit [23:0] last_depth = 24'(2000 + draw_range(9000));
       bit signed [15:0] predicted;
       ring_write(REG_CTRL, ctrl_word(1, 3, 3'(round % 3), 3'(round % 4), 4'(round % 16)));
-      if (round % 8 == 0) ring_write(REG_CONGEST_DEPTH, 24'(1000 + $urandom_range(1000)));
-      for (int i = 0; i < count; i++) update(q, 24'($urandom_range(12000)));
-      if ($urandom_range(3) == 0) update({4'($urandom_range(15)), 2'($urandom_range(2))}, 24'($urandom_range(9000)));
+      if (round % 8 == 0) ring_write(REG_CONGEST_DEPTH, 24'(1000 + draw_range(1000)));
+      for (int i = 0; i < count; i++) update(q, 24'(draw_range(12000)));
+      if (draw_range(3) == 0) update({4'(draw_range(15)), 2'(draw_range(2))}, 24'(draw_range(9000)));
       drain(6);
       if (round % 5 == 4) last_depth = model.config_now.congest_depth + 24'(round % 2);
       predicted = model.gradient_after(q, last_depth);
@@ -1413,10 +1465,10 @@ module cic_tb;
 
     // every cycle, all queues, with a few malformed ones
     for (int i = 0; i < 1500; i++) begin
-      bit [63:0] u = depth_update(6'($urandom_range(63)), 24'($urandom_range(12000)));
-      if ($urandom_range(99) < 5) u[30 + $urandom_range(33)] = 1;
+      bit [63:0] u = depth_update(6'(draw_range(63)), 24'(draw_range(12000)));
+      if (draw_range(99) < 5) u[30 + draw_range(33)] = 1;
       depth_fifo.push_back(u);
-      if (i % 50 == 0) send(random_key(), 6'($urandom_range(63)), 14'($urandom_range(16383)));
+      if (i % 50 == 0) send(random_key(), 6'(draw_range(63)), 14'(draw_range(16383)));
     end
     drain();
 
@@ -1851,7 +1903,7 @@ module cic_tb;
     // every configuration register, random values, reserved bits read 0
     repeat (3)
       for (int address = 0; address <= REG_RETIRE_DELAY; address++) begin
-        ring_write(12'(address), $urandom);
+        ring_write(12'(address), draw());
         ring_check(12'(address));
       end
     quiesce_passes();
@@ -1859,7 +1911,7 @@ module cic_tb;
     // status registers do not take writes
     for (int address = REG_STATUS; address <= REG_DEPTH_MALFORMED; address++) begin
       if (!is_mapped(12'(address))) continue;
-      ring_access(1, 12'(address), $urandom, status, value);
+      ring_access(1, 12'(address), draw(), status, value);
       if (status != STATUS_UNMAPPED) fail($sformatf("write to status register %h answered with status %0d", address, status));
     end
     counters_check();
@@ -1868,7 +1920,7 @@ module cic_tb;
     unmapped = '{12'h008, 12'h00F, 12'h012, 12'h01F, 12'h02A, 12'h030, 12'h100, 12'h800, 12'hFFF};
     foreach (unmapped[i]) begin
       ring_check(unmapped[i]);
-      ring_access(1, unmapped[i], $urandom, status, value);
+      ring_access(1, unmapped[i], draw(), status, value);
       if (status != STATUS_UNMAPPED) fail($sformatf("write to unmapped %h answered with status %0d", unmapped[i], status));
     end
 
@@ -1895,17 +1947,17 @@ module cic_tb;
 
     // other stations' frames pass, requests with a hop count are forwarded one hop less
     for (int i = 0; i < 60; i++) begin
-      case ($urandom_range(3))
-        0: void'(ring_request($urandom_range(1), 12'($urandom), $urandom, 6'(1 + $urandom_range(62))));
-        1: ring_frame({RING_RESPONSE, 6'($urandom), 24'($urandom)}, $urandom);
-        2: ring_frame({RING_OTHER, 6'($urandom), 24'($urandom)}, $urandom);
-        default: ring_idle($urandom_range(3));
+      case (draw_range(3))
+        0: void'(ring_request(draw_range(1), 12'(draw()), draw(), 6'(1 + draw_range(62))));
+        1: ring_frame({RING_RESPONSE, 6'(draw()), 24'(draw())}, draw());
+        2: ring_frame({RING_OTHER, 6'(draw()), 24'(draw())}, draw());
+        default: ring_idle(draw_range(3));
       endcase
     end
     ring_cycles(140);
 
     // a header with no data word: forwarded when it is for another station, dropped unanswered when it is ours
-    ring_frame({RING_OTHER, 6'd5, 24'($urandom)}, $urandom);
+    ring_frame({RING_OTHER, 6'd5, 24'(draw())}, draw());
     ring_tx_valid.push_back(1);
     ring_tx_data.push_back({RING_READ, 6'd4, REG_CTRL, 8'(next_tag + 100), 4'd0});
     ring_idle(2);
@@ -1918,9 +1970,9 @@ module cic_tb;
     // a response waits for the first free pair of output cycles
     begin
       bit [7:0] tag = ring_request(0, REG_AGE_PERIOD, 0);
-      repeat (30) ring_frame({RING_OTHER, 6'($urandom), 24'($urandom)}, $urandom);
+      repeat (30) ring_frame({RING_OTHER, 6'(draw()), 24'(draw())}, draw());
       ring_idle(1);
-      repeat (10) ring_frame({RING_RESPONSE, 6'($urandom), 24'($urandom)}, $urandom);
+      repeat (10) ring_frame({RING_RESPONSE, 6'(draw()), 24'(draw())}, draw());
       ring_wait(tag, 600);
       if (accesses[tag].response_data != model.config_value(REG_AGE_PERIOD)) fail("read behind forwarded traffic returned wrong data");
       accesses[tag].active = 0;
@@ -1933,8 +1985,8 @@ module cic_tb;
     fork
       begin
         for (int i = 0; i < 1500; i++) begin
-          send(random_key(), 6'($urandom_range(63)), 14'($urandom_range(4000)));
-          if (i % 3 == 0) update(6'($urandom_range(63)), 24'($urandom_range(100)));
+          send(random_key(), 6'(draw_range(63)), 14'(draw_range(4000)));
+          if (i % 3 == 0) update(6'(draw_range(63)), 24'(draw_range(100)));
           if (desc_fifo.size() > 8) cycles(4);
         end
       end
@@ -1950,8 +2002,8 @@ module cic_tb;
   // ---------------------------------------------------------------- run: core reset
   task automatic random_traffic(int count);
     for (int i = 0; i < count; i++) begin
-      send(random_key(), 6'($urandom_range(63)), 14'($urandom_range(4000)));
-      if (i % 2 == 0) update(6'($urandom_range(63)), 24'($urandom_range(100)));
+      send(random_key(), 6'(draw_range(63)), 14'(draw_range(4000)));
+      if (i % 2 == 0) update(6'(draw_range(63)), 24'(draw_range(100)));
     end
   endtask
 
@@ -1968,10 +2020,10 @@ module cic_tb;
       bit [127:0] kept [$];
       for (int p = 0; p < 16; p += 1 + trial) update({4'(p), 2'd3}, 24'h020000);
       random_traffic(200);
-      cycles(30 + $urandom_range(60));
+      cycles(30 + draw_range(60));
       cim_ready_percent = 0;
       cycles(10);
-      #($urandom_range(400) / 1000.0);
+      #(draw_range(400) / 1000.0);
       core_reset(12);
       cim_ready_percent = 60;
       desc_fifo.delete();
@@ -1985,7 +2037,7 @@ module cic_tb;
       ring_check(REG_DESCRIPTORS);
       admit_everything();
       // the cleared table takes new flows in the first and last sets
-      kept = '{key_in_set(8'd0), key_in_set(8'd255), key_in_set(8'($urandom))};
+      kept = '{key_in_set(8'd0), key_in_set(8'd255), key_in_set(8'(draw()))};
       insert_flows(kept, {4'(trial), 2'd1});
       foreach (kept[i]) send(kept[i], {4'(trial), 2'd1}, 200);
       drain();
@@ -2040,7 +2092,7 @@ module cic_tb;
     #0.8;
     ring_rst_n = 0;
     repeat (length) @(posedge ring_clk);
-    #($urandom_range(1500) / 1000.0);
+    #(draw_range(1500) / 1000.0);
     ring_rst_n = 1;
   endtask
 
@@ -2057,7 +2109,7 @@ module cic_tb;
     fork
       random_traffic(800);
       begin
-        for (int i = 0; i < 40; i++) ring_frame({RING_OTHER, 6'($urandom), 24'($urandom)}, $urandom);
+        for (int i = 0; i < 40; i++) ring_frame({RING_OTHER, 6'(draw()), 24'(draw())}, draw());
         ring_cycles(30);
         ring_reset(8);
         ring_tx_data.delete();
@@ -2110,21 +2162,21 @@ module cic_tb;
   task automatic test_reset_random();
     power_on();
     for (int trial = 0; trial < 6; trial++) begin
-      bit ring_first = $urandom_range(1);
-      int core_length = 12 + $urandom_range(6);
-      int ring_length = 8 + $urandom_range(3);
+      bit ring_first = draw_range(1);
+      int core_length = 12 + draw_range(6);
+      int ring_length = 8 + draw_range(3);
       admit_everything();
-      cim_ready_percent = 50 + $urandom_range(50);
+      cim_ready_percent = 50 + draw_range(50);
       random_traffic(150);
-      for (int i = 0; i < 10; i++) ring_frame({RING_OTHER, 6'($urandom), 24'($urandom)}, $urandom);
-      cycles(30 + $urandom_range(80));
+      for (int i = 0; i < 10; i++) ring_frame({RING_OTHER, 6'(draw()), 24'(draw())}, draw());
+      cycles(30 + draw_range(80));
       fork
         begin
-          if (ring_first) #($urandom_range(20000) / 1000.0);
+          if (ring_first) #(draw_range(20000) / 1000.0);
           core_reset(core_length);
         end
         begin
-          if (!ring_first) #($urandom_range(20000) / 1000.0);
+          if (!ring_first) #(draw_range(20000) / 1000.0);
           ring_reset(ring_length);
         end
       join
@@ -2167,37 +2219,37 @@ module cic_tb;
     // sixty flows on twelve sets, so that sets fill and the buffer sees pressure
     for (int i = 0; i < 60; i++) begin
       flow_t f;
-      f.key = key_in_set(8'($urandom_range(11) * 3));
-      f.queue = {4'($urandom_range(7)), 2'($urandom_range(2))};
+      f.key = key_in_set(8'(draw_range(11) * 3));
+      f.queue = {4'(draw_range(7)), 2'(draw_range(2))};
       f.weight = 0;
-      f.length = 14'(200 + $urandom_range(3000));
+      f.length = 14'(200 + draw_range(3000));
       flows.push_back(f);
     end
     // whole ports fall quiet for a while, so that their isolation queues drain and flows retire
-    for (int p = 0; p < 8; p++) active.push_back(p < 2 ? 1 : $urandom_range(1));
-    foreach (depth[q]) depth[q] = 24'($urandom_range(5000));
+    for (int p = 0; p < 8; p++) active.push_back(p < 2 ? 1 : draw_range(1));
+    foreach (depth[q]) depth[q] = 24'(draw_range(5000));
     cim_ready_percent = 100;
     desc_gap_percent = 30;
     depth_gap_percent = 40;
 
     for (int cycle = 0; cycle < 110000; cycle += 8) begin
       if (cycle % 4096 == 0)
-        foreach (active[p]) if (p > 1 && $urandom_range(99) < 30) active[p] = !active[p];
+        foreach (active[p]) if (p > 1 && draw_range(99) < 30) active[p] = !active[p];
       if (cycle == 15000) begin
         active[0] = 0;
         active[1] = 0;
       end
       if (desc_fifo.size() < 6)
         repeat (4) begin
-          int i = $urandom_range(flows.size() - 1);
-          if (active[flows[i].queue[5:2]]) send(flows[i].key, flows[i].queue, 14'(flows[i].length + $urandom_range(200)));
+          int i = draw_range(flows.size() - 1);
+          if (active[flows[i].queue[5:2]]) send(flows[i].key, flows[i].queue, 14'(flows[i].length + draw_range(200)));
         end
       if (depth_fifo.size() < 3) begin
-        int q = $urandom_range(31);
+        int q = draw_range(31);
         longint since = model.edge_count + 1 - model.last_departure[q / 4] - 300;
         // an empty report at the RETIRE_DELAY boundary has no defined outcome
-        if (q % 4 == 3 && (!active[q / 4] || $urandom_range(3) == 0) && (since < -12 || since > 12)) depth[q] = 0;
-        else depth[q] = 24'(1 + $urandom_range(q % 4 == 3 ? 40000 : 9000));
+        if (q % 4 == 3 && (!active[q / 4] || draw_range(3) == 0) && (since < -12 || since > 12)) depth[q] = 0;
+        else depth[q] = 24'(1 + draw_range(q % 4 == 3 ? 40000 : 9000));
         update(6'(q), depth[q]);
       end
       cycles(8);
@@ -2272,7 +2324,7 @@ module cic_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period)) period = 0.941;
-    void'($urandom(seed));
+    seed_streams(seed);
     clk_high_ns = $floor(period * 1000.0 / 2.0) / 1000.0;
     clk_low_ns = period - clk_high_ns;
     ring_half_ns = 2.0;
