@@ -676,9 +676,9 @@ take well under 100 ps at SS, so every budget has room.
 
 ``scan_en`` does not go straight into a flop. It reaches the SE pin of every
 scan flop and the test enable of every clock gate, in both clock domains,
-through buffers that repair strings in chains for slew: in run V, 2.13 ns at
-SS from the port to the farthest SE pin, through 45 buffers, well inside its
-5,972 ps.
+through buffers that repair strings in chains for slew: in run X, 2.14 ns at
+SS from the port to the farthest SE pin of the base, through 40 buffers, and
+2.51 ns through 53 cells in the derivative, well inside its 5,972 ps.
 The functional mode holds it at 0 by case analysis, and the shift mode times
 it against both clocks. The flow leaves its setup to the shift mode and
 repairs its hold with the rest, since a hold check does not depend on the

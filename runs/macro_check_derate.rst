@@ -455,3 +455,6 @@ The six stacks cut back leave the static drop where it was to the
 hundredth of a percent. Run W's production revision was built on run V's
 base, not on run W's, and the derivative was not rebuilt (its clean-up
 found no marker in run V, so the head's flow leaves it as it was).
+
+The clean build that followed, with the specification's new bench version, is
+run X, release 1.3 (``runs/release_1_3.rst``).

@@ -455,3 +455,11 @@ record check compares every later run with it.
      - 0
      - router 0, drc clean, lvs pass (both)
      - base and production: every check passes but record (release 1.2's record, before scan_en was timed) and gatesim (open in tb/pending); six supply stacks cut back; production worst slew 81.9 ps, ECO 1.93% of instances
+   * - run X: make signoff SIGNOFF_ARGS=--record in a fresh clone at f6fdc14, release 1.3 (release_1_3)
+     - GDS of all three, sign-offs, every own check, views
+     - base +7.4, production +4.8, derivative +1.5 (sign-off; the derivative's at a macro pin, an estimate)
+     - 0
+     - +6.0 / +3.0 / +4.9 at FF (sign-off)
+     - 0
+     - router 0, drc clean, lvs pass (all three)
+     - SIGNOFF PASS on all three (27, 28, 27 checks; with --release 29, 30, 29); gatesim 24 of 24 each with the new bench; every own check passes; 109.5 / 109.7 / 108.4 mW; scan_en +3,683.6 ps in shift; production worst slew 81.9 ps, ECO 1.82% of instances
