@@ -25,10 +25,10 @@ prod-gds: $(PROD_DIR)/8_final.gds
 # fill, in one pass for each entry of PROD_WIRE_SCALES. A second pass
 # starts from the first one's routed and extracted database (in pass1) and
 # repairs what routing left over the slew target, with the wire estimate
-# scaled by its entry. Should the router stop on a
-# pin without an access point (FLW-0093 after DRT-1231), a pass runs again
-# in a new session on the repaired database that the attempt before wrote,
-# up to four attempts, as the base's rerouting stages do (flow/backend.mk).
+# scaled by its entry. Should the router stop on a pin without an access
+# point (FLW-0093 after DRT-1231), a pass runs again in a new session on
+# the repaired database that the attempt before wrote, up to four attempts,
+# as the base's rerouting stages do (flow/backend.mk).
 # Two passes, at scales of 2 and 3. On run K's base a first pass at 1 left
 # six clock-gate test-enable pins at up to 91.6 ps on extraction, on one net
 # that the placement estimate read at 39 ps and extraction at 91.6 (87 at a
@@ -38,25 +38,57 @@ prod-gds: $(PROD_DIR)/8_final.gds
 # mend none; a second pass at 3 on that result buffered them and left none
 # over 90 ps, with setup +9.2 ps at SS and hold +3.0 ps at FF by the flow's
 # extraction (runs/macro_check_derate.rst).
+# The slew session after the last pass (flow/prod_slew.tcl) swaps
+# thresholds only. Where it leaves pins over the routed target, a mending
+# pass starts from that result (kept in mendN), repairs only the nets over
+# the routed target (ECO_SLEW_ROUTED_MARGIN), routes and extracts them, and
+# the slew session runs again. Each mending pass takes the next entry of
+# PROD_MEND_WIRE_SCALES and ECO_MEND_SLEW_MARGINS (flow/backend.mk), since a
+# pass that repeated the one before on the same nets would change nothing;
+# pins still over the target after the last are reported and left to
+# sign-off.
 PROD_WIRE_SCALES ?= 2 3
-$(PROD_DIR)/8_final.odb: $(PROD_BASE_DB) flow/prod.mk flow/prod_eco.tcl flow/prod_slew.tcl flow/prod_common.tcl $(BACKEND_SCRIPTS) flow/extraction.tcl $(PROD_CONSTRAINTS)
-	@mkdir -p $(PROD_LOGS) $(PROD_DIR)/reports $(PROD_DIR)/pass1/logs $(PROD_DIR)/pass1/reports
-	rm -f $@ $(PROD_DIR)/8_eco_repaired.odb $(PROD_LOGS)/8_prod_eco*.log $(PROD_DIR)/pass1/8_final.odb
-	pass=1; base=$(PROD_BASE_DB); \
-	for scale in $(PROD_WIRE_SCALES); do \
-	  dir=$(PROD_DIR); [ $$pass -lt $(words $(PROD_WIRE_SCALES)) ] && dir=$(PROD_DIR)/pass$$pass; \
-	  attempt=0; \
+PROD_MEND_WIRE_SCALES ?= 3 4
+PROD_PASS = attempt=0; \
 	  until log=$$dir/logs/8_prod_eco_$$attempt.log; \
 	      THREADS=$(BACKEND_THREADS) BUILD_DIR=$$dir BASE_DB=$$base PROD_WIRE_SCALE=$$scale \
 	      SDC_FUNC=$(PROD_SDC_FUNC) SDC_SHIFT=$(PROD_SDC_SHIFT) ROUTE_ATTEMPT=$$attempt ROUTE_LOG=$$log \
-	      /usr/bin/time -f '%e s' -o $$log.time $(OPENROAD) flow/prod_eco.tcl > $$log 2>&1; do \
+	      $(1) /usr/bin/time -f '%e s' -o $$log.time $(OPENROAD) flow/prod_eco.tcl > $$log 2>&1; do \
 	    if ! grep -q 'FLW-0093' $$log || [ $$attempt -ge 3 ]; then tail -20 $$log; rm -f $@; exit 1; fi; \
 	    attempt=$$((attempt + 1)); \
-	  done; \
+	  done
+PROD_SLEW = THREADS=$(BACKEND_THREADS) BUILD_DIR=$(PROD_DIR) SDC_FUNC=$(PROD_SDC_FUNC) SDC_SHIFT=$(PROD_SDC_SHIFT) \
+	  $(OPENROAD) flow/prod_slew.tcl > $(PROD_LOGS)/8_prod_slew.log 2>&1 || { tail -20 $(PROD_LOGS)/8_prod_slew.log; rm -f $@; exit 1; }
+$(PROD_DIR)/8_final.odb: $(PROD_BASE_DB) flow/prod.mk flow/prod_eco.tcl flow/prod_slew.tcl flow/prod_common.tcl $(BACKEND_SCRIPTS) flow/extraction.tcl $(PROD_CONSTRAINTS)
+	@mkdir -p $(PROD_LOGS) $(PROD_DIR)/reports $(PROD_DIR)/pass1/logs $(PROD_DIR)/pass1/reports
+	rm -rf $@ $(PROD_DIR)/8_eco_repaired.odb $(PROD_LOGS)/8_prod_eco*.log $(PROD_DIR)/pass1/8_final.odb $(PROD_DIR)/mend*
+	pass=1; base=$(PROD_BASE_DB); \
+	for scale in $(PROD_WIRE_SCALES); do \
+	  dir=$(PROD_DIR); [ $$pass -lt $(words $(PROD_WIRE_SCALES)) ] && dir=$(PROD_DIR)/pass$$pass; \
+	  $(call PROD_PASS); \
 	  base=$$dir/8_final.odb; pass=$$((pass + 1)); \
 	done
-	THREADS=$(BACKEND_THREADS) BUILD_DIR=$(PROD_DIR) SDC_FUNC=$(PROD_SDC_FUNC) SDC_SHIFT=$(PROD_SDC_SHIFT) \
-	  $(OPENROAD) flow/prod_slew.tcl > $(PROD_LOGS)/8_prod_slew.log 2>&1 || (tail -20 $(PROD_LOGS)/8_prod_slew.log; rm -f $@; false)
+	$(PROD_SLEW)
+	mend=0; \
+	while :; do \
+	  left=$$(cat $(PROD_DIR)/reports/eco_routed_slew_left.txt 2>/dev/null || true); \
+	  if ! [[ $$left =~ ^[0-9]+$$ ]]; then echo "no count of pins over the routed slew target"; rm -f $@; exit 1; fi; \
+	  if [ $$left -eq 0 ]; then break; fi; \
+	  if [ $$mend -ge $(words $(PROD_MEND_WIRE_SCALES)) ]; then \
+	    echo "$$left pins over the routed slew target after $$mend mending passes"; break; \
+	  fi; \
+	  mend=$$((mend + 1)); keep=$(PROD_DIR)/mend$$mend; \
+	  echo "$$left pins over the routed slew target: mending pass $$mend"; \
+	  mkdir -p $$keep; \
+	  mv $(PROD_DIR)/8_final.* $(PROD_DIR)/8_eco_repaired.odb $(PROD_DIR)/reports $(PROD_LOGS) $$keep/; \
+	  mkdir -p $(PROD_LOGS) $(PROD_DIR)/reports; \
+	  dir=$(PROD_DIR); base=$$keep/8_final.odb; \
+	  scales=($(PROD_MEND_WIRE_SCALES)); margins=($(ECO_MEND_SLEW_MARGINS)); \
+	  scale=$${scales[$$((mend - 1))]}; margin=$${margins[$$((mend - 1))]}; \
+	  if [ -z "$$margin" ]; then echo "no slew margin for mending pass $$mend"; rm -f $@; exit 1; fi; \
+	  $(call PROD_PASS,PROD_SELECT_MARGIN=$(ECO_SLEW_ROUTED_MARGIN) PROD_REPAIR_SLEW_MARGIN=$$margin); \
+	  $(PROD_SLEW); \
+	done
 
 $(PROD_DIR)/8_final.def $(PROD_DIR)/8_final.v $(PROD_DIR)/8_final.spef $(PROD_DIR)/reports/eco_touched.txt: $(PROD_DIR)/8_final.odb
 

@@ -398,7 +398,8 @@ proc eco_kept_cells {} {
 # the fastest threshold of its footprint in place, and takes its master back
 # if the worst hold slack through its output falls under hold_floor_ps.
 # Writes every pin over the target before and after, and each driver's
-# outcome, to file_name, and warns for each pin still over the target.
+# outcome, to file_name, warns for each pin still over the target, and
+# writes their count alone to file_name's root with _left.txt.
 proc mend_routed_slew {scene margin kept families hold_floor_ps file_name} {
   set skip {}
   foreach inst $kept {
@@ -460,5 +461,9 @@ proc mend_routed_slew {scene margin kept families hold_floor_ps file_name} {
   }
   close $file
   utl::info FLW 136 "[llength $before] pins over the routed slew target, $swapped drivers swapped, $reverted kept for hold, [llength $after] left"
+  # The count alone, for flow/prod.mk's mending passes
+  set file [open [file rootname $file_name]_left.txt w]
+  puts $file [llength $after]
+  close $file
   return $swapped
 }

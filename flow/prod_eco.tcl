@@ -86,8 +86,14 @@ if {!$attempt} {
   # resized base cell keeps its place, and where its new master does not
   # fit there it takes one that does and stays out of the next round, whose
   # buffers then serve.
+  # Nets within the select margin of the limit are taken, and repair aims
+  # at the repair margin. A mending pass (flow/prod.mk) takes only the nets
+  # that its routed input leaves over the routed target, and repairs them
+  # with a wider margin.
+  set select_margin [expr {[info exists ::env(PROD_SELECT_MARGIN)] ? $::env(PROD_SELECT_MARGIN) : $::env(ECO_SLEW_SELECT_MARGIN)}]
+  set repair_margin [expr {[info exists ::env(PROD_REPAIR_SLEW_MARGIN)] ? $::env(PROD_REPAIR_SLEW_MARGIN) : $::env(ECO_SLEW_MARGIN)}]
   set families [in_place_masters]
-  set swapped [swap_slew_drivers slow $::env(ECO_SLEW_SELECT_MARGIN) $kept $families]
+  set swapped [swap_slew_drivers slow $select_margin $kept $families]
   utl::info FLW 133 "$swapped drivers of nets over the slew target took the fastest threshold in place"
   report_eco_timing eco_swapped
 
@@ -103,7 +109,7 @@ if {!$attempt} {
   # Nets to ports stay as well. The output ports stand 0.192 um apart on
   # the south edge, and a port net routed again there went the long way
   # round (cim_data[112] from 21 to 95 um, 166 ps).
-  set repairable [slew_violating_nets slow $::env(ECO_SLEW_SELECT_MARGIN)]
+  set repairable [slew_violating_nets slow $select_margin]
   set guarded {}
   foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch]
@@ -111,7 +117,7 @@ if {!$attempt} {
       lappend guarded $net
     }
   }
-  utl::info FLW 134 "[dict size $repairable] nets over the slew target, [llength $guarded] untouchable in slew repair"
+  utl::info FLW 134 "[dict size $repairable] nets over the slew limit less $select_margin%, [llength $guarded] untouchable in slew repair at a margin of $repair_margin%"
   est::set_parasitics_src placement
   set scale $::env(PROD_WIRE_SCALE)
   set held {}
@@ -122,7 +128,7 @@ if {!$attempt} {
     if {$scale != 1} {
       set_wire_rc -signal -resistance [expr {$scale * 3.5e-2}] -capacitance [expr {$scale * 2.0e-1}]
     }
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+    repair_design -slew_margin $repair_margin -cap_margin $::env(CAP_MARGIN)
     if {$scale != 1} {
       set_flow_parasitics
     }
