@@ -64,9 +64,8 @@ export ECO_SLEW_ROUTED_MARGIN := 2.5
 export ECO_ROUTED_SWAP_HOLD_PS := 2
 # A mending pass of the production ECO (flow/prod.mk) repairs the nets that
 # the slew session leaves over the routed target against a limit 30% under
-# the real one, and a second pass 45% under, since the placement estimate of
-# such a net reads lower than its extraction: the passes before repaired it
-# at 10% and left it over the target
+# the real one, and a second pass 45% under, since the passes before, which
+# aimed 10% under on their wire estimate, left those nets over the target
 ECO_MEND_SLEW_MARGINS := 30 45
 # The production ECO's hold repair reads its own estimate before it routes.
 # Run M read +5.0 ps at FF there, at a target of 5 ps, and +3.2 ps after the

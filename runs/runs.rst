@@ -463,3 +463,11 @@ record check compares every later run with it.
      - 0
      - router 0, drc clean, lvs pass (all three)
      - SIGNOFF PASS on all three (27, 28, 27 checks; with --release 29, 30, 29); gatesim 24 of 24 each with the new bench; every own check passes; 109.5 / 109.7 / 108.4 mW; scan_en +3,683.6 ps in shift; production worst slew 81.9 ps, ECO 1.82% of instances
+   * - run Y: make signoff SIGNOFF_ARGS=--record in a fresh clone at f332e5f, release 1.4 (release_1_4)
+     - GDS of all three, sign-offs, every own check, views
+     - base +7.4, production +4.8, derivative +3.0 (sign-off; the derivative's at a macro pin, an estimate)
+     - 0
+     - +6.0 / +3.0 / +5.0 at FF (sign-off)
+     - 0
+     - router 0, drc clean, lvs pass (all three)
+     - SIGNOFF PASS on all three (27, 28, 27 checks); base and production equal run X to the digit, the derivative parts by the tree stage; no mending pass ran (0 pins over the routed target); production worst slew 81.9 ps, ECO 1.82% of instances

@@ -40,16 +40,16 @@ cic_tall,bench_latency_cycles,8
 cic_tall,bench_throughput_permille,984
 cic_tall,bench_workload_end_ns,6611.9
 cic_tall,bench_workload_start_ns,965.9
-cic_tall,cell_area_um2,10269.5
+cic_tall,cell_area_um2,10266.6
 cic_tall,core_area_um2,26873.9
 cic_tall,die_area_um2,27606.4
 cic_tall,excepted_endpoints,22564
 cic_tall,exceptions,7
-cic_tall,hold_slack_ns,0.004726
+cic_tall,hold_slack_ns,0.004073
 cic_tall,max_delays_ns,10.941
 cic_tall,period_ns,0.941
-cic_tall,power_mw,108.415
-cic_tall,setup_slack_ns,0.001503
+cic_tall,power_mw,108.41
+cic_tall,setup_slack_ns,0.002979
 cic_tall,synth_cells,48144
 cic_tall,timed_endpoints,60470
-cic_tall,wire_length_um,509698
+cic_tall,wire_length_um,509812
