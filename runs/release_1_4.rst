@@ -205,9 +205,9 @@ the production revision side by side, the derivative after them):
 
    SIGNOFF PASS cic: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS cic_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS cic_tall: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The derivative's release run had not ended when this record was written;
-its verdict is given in the README's Releases table once it has.
+The lock and record checks are among the passes.
 
 A CI dry run of ``f332e5f`` in a fresh clone with an empty ``HOME``
 (``THREADS=2 SIGNOFF_CORES=2``, beside the release runs) passed 8 of 8.

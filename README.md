@@ -255,7 +255,7 @@ Only the branch `main` is kept, so a release is named by its commit.
 
 | release | commit | build | what `signoff run ... --release` gave |
 | --- | --- | --- | --- |
-| 1.4 | `f332e5f` | run Y | SIGNOFF PASS on the base and the production revision (29 and 30 checks pass, the lock and record checks among them), run from the project folder on run Y's build; the derivative's release run had not ended at this commit |
+| 1.4 | `f332e5f` | run Y | SIGNOFF PASS on all three configurations (29, 30 and 29 checks pass, the lock and record checks among them), run from the project folder on run Y's build |
 | 1.3 | `f6fdc14` | run X | SIGNOFF PASS on all three configurations (29, 30 and 29 checks pass, the lock and record checks among them), run from the project folder on run X's build |
 | 1.2 | `6dc8144` | run S | SIGNOFF PASS on all three configurations (29, 30 and 29 checks pass, the lock and record checks among them), run from the project folder on run S's build |
 | 1.1 | `d105c0a` | run N | SIGNOFF PASS on both configurations (29 and 30 checks pass, the lock and record checks among them), run from the project folder on run N's build |
