@@ -471,3 +471,11 @@ record check compares every later run with it.
      - 0
      - router 0, drc clean, lvs pass (all three)
      - SIGNOFF PASS on all three (27, 28, 27 checks); base and production equal run X to the digit, the derivative parts by the tree stage; no mending pass ran (0 pins over the routed target); production worst slew 81.9 ps, ECO 1.82% of instances
+   * - run Z: make signoff SIGNOFF_ARGS=--record in a fresh clone at 4fce2b5 on another machine, release 1.5 (release_1_5)
+     - GDS of all three, sign-offs, every own check, views
+     - base +11.2, production +10.3, derivative +1.5 (sign-off; at macro pins, estimates)
+     - 0
+     - +5.8 / +3.0 / +4.9 at FF (sign-off)
+     - 0
+     - router 0, drc clean, lvs pass (all three)
+     - SIGNOFF PASS on all three (27, 28, 27 checks); base parts from runs X and Y at global routing, the derivative equals run X's; the ECO's second pass left three pins of one net over the routed target (90.30, 90.12, 89.98 ps), the first mending pass buffered it (6 cells) and left none; production worst slew 84.5 ps

@@ -18,10 +18,10 @@ production values for chip floorplans that stack the pipes in columns.
 
 ![routed layout](runs/closure.png)
 
-The base's final database of run Y, the build of release 1.4 (207.36 x
+The base's final database of run Z, the build of release 1.5 (207.36 x
 129.60 um core), made by
 `make layout-picture PICTURE_DB=build/cic/8_final.odb PICTURE_PNG=runs/closure.png`
-on run Y's build:
+on run Z's build:
 macros dark grey, flops coloured by unit (sketch blue, gradient monitor
 green, table red, message queue orange, descriptor pipe purple,
 pass-through brown, registers pink), other logic light grey. The gradient
@@ -32,15 +32,16 @@ height.
 
 ## Targets and results
 
-Every figure in this section comes from run Y, the build of release 1.4:
+Every figure in this section comes from run Z, the build of release 1.5:
 one `make signoff SIGNOFF_ARGS=--record` in a fresh clone of commit
-`f332e5f` with an empty `build/`, at 8 threads for the base and the
+`4fce2b5` with an empty `build/`, at 8 threads for the base and the
 production ECO and 6 for the derivative, which built all three
 configurations to GDS, ran their three sign-offs (SIGNOFF PASS, 27, 28 and
 27 checks), every own check and the views of all three
-(`runs/release_1_4.rst`). The base's and the production revision's
-figures equal those of run X, release 1.3's build, to the digit; the
-derivative's differ (`runs/release_1_4.rst`, Against run X). The constraints that all three read derate the
+(`runs/release_1_5.rst`). Its base and production revision part from
+those of runs X and Y (release 1.3 and 1.4) at global routing; its
+derivative repeats run X's to the digit in every flow line and record
+row (`runs/release_1_5.rst`, Flow lines). The constraints that all three read derate the
 SRAM macros' setup and hold checks by 10% beside their delays, since their
 views are typical only, and the shift mode times `scan_en` at 10 ns,
 against both clocks, to every scan-enable and clock-gate test-enable pin.
@@ -50,22 +51,22 @@ starts or ends at an SRAM macro pin.
 
 | target (specification, and the power targets for this block) | base | production | `cic_tall` | where |
 | --- | --- | --- | --- | --- |
-| power of the sustained workload at TT: total at most 110.0 mW, logic at most 41.5 mW | 109.5 mW, logic 41.1 mW | 109.7 mW, logic 41.4 mW | 108.4 mW, logic 40.0 mW | sign-off `power`; `make power-breakdown` |
-| core clock 941 ps at SS, OCV 5%, setup uncertainty 28 ps | +7.4 ps (the table's head register into its macro's clock-gate enable) | +4.8 ps (the same path) | +3.0 ps *est.* (the table's head register into its macro's `addr_in[3]`) | sign-off `slack` |
-| setup at TT and FF, every path and output | +186.4 / +237.3 ps | +184.7 / +236.3 ps | +139.8 / +201.7 ps | sign-off `slack` |
-| hold at FF and SS (uncertainty 5 ps base, 10 ps production and derivative) | +6.0 ps at FF; +6.6 *est.* at SS (a sketch macro's read data) | +3.0 ps at FF; +4.4 *est.* at SS (the same) | +5.0 ps at FF; +4.1 *est.* at SS (the same) | sign-off `slack` |
-| slack at the SRAM macros' pins (all *est.*): setup into a macro at SS; hold into a macro at FF | +9.8 ps; +43.5 ps | +7.7 ps; +37.5 ps | +3.0 ps; +17.9 ps | `scripts/macro_slack.tcl` on sign-off's extraction |
-| `scan_en` in shift: 4,000 ps input budget at 10 ns | +3,683.6 ps at SS (to `u_pass_through.east_stage[560]/SE`) | +3,684.6 ps | +3,030.4 ps (to `u_ring_station.access_address[6]/SE`) | sign-off `slack` (shift) |
-| maximum transition at SS (120 ps base, 90 ps production and derivative; production at most 88.0 ps) | 99.1 ps | 81.9 ps | 80.0 ps | sign-off `electrical` |
-| registers at ports within 5% of the period (47.05 ps) of the mean clock arrival | 40.1 ps at SS | 40.9 ps | 39.1 ps | sign-off `clocks` |
-| static IR drop 3% per rail, VDD / VSS | 1.35% / 1.90% | 1.35% / 1.90% | 1.95% / 2.30% | sign-off `ir` |
+| power of the sustained workload at TT: total at most 110.0 mW, logic at most 41.5 mW | 109.4 mW, logic 41.0 mW | 109.6 mW, logic 41.3 mW | 108.4 mW, logic 40.0 mW | sign-off `power`; `make power-breakdown` |
+| core clock 941 ps at SS, OCV 5%, setup uncertainty 28 ps | +11.2 ps *est.* (the table's head register into its macro's `addr_in[5]`) | +10.3 ps *est.* (the same path) | +1.5 ps *est.* (the table's head register into its macro's `addr_in[3]`) | sign-off `slack` |
+| setup at TT and FF, every path and output | +179.4 / +232.1 ps | +179.7 / +232.3 ps | +139.2 / +201.3 ps | sign-off `slack` |
+| hold at FF and SS (uncertainty 5 ps base, 10 ps production and derivative) | +5.8 ps at FF; +5.2 *est.* at SS (a sketch macro's read data) | +3.0 ps at FF; +3.0 *est.* at SS (the same) | +4.9 ps at FF; +4.7 *est.* at SS (the same) | sign-off `slack` |
+| slack at the SRAM macros' pins (all *est.*): setup into a macro at SS; hold into a macro at FF | +11.2 ps; +39.1 ps | +10.3 ps; +34.2 ps | +1.5 ps; +17.6 ps | `scripts/macro_slack.tcl` on sign-off's extraction |
+| `scan_en` in shift: 4,000 ps input budget at 10 ns | +3,681.8 ps at SS (to `u_pass_through.east_stage[573]/SE`) | +3,681.7 ps (the same pin) | +3,041.3 ps (to `u_ring_station.access_address[6]/SE`) | sign-off `slack` (shift) |
+| maximum transition at SS (120 ps base, 90 ps production and derivative; production at most 88.0 ps) | 95.3 ps | 84.5 ps | 80.3 ps | sign-off `electrical` |
+| registers at ports within 5% of the period (47.05 ps) of the mean clock arrival | 39.9 ps at SS | 39.9 ps | 39.2 ps | sign-off `clocks` |
+| static IR drop 3% per rail, VDD / VSS | 1.37% / 1.90% | 1.37% / 1.90% | 1.95% / 2.30% | sign-off `ir` |
 | throughput at least 981 per 1,000 cycles, latency 8 cycles | 984, 8 | the same RTL | 984, 8 | sign-off `bench` |
-| about 50,000 cells | 45,981 logic cells at synthesis; 67,395 placed (53.1%) | 68,337 placed (53.4%) | 74,070 placed (55.4%) | sign-off `size`, `placement` |
+| about 50,000 cells | 45,981 logic cells at synthesis; 67,180 placed (53.0%) | 68,165 placed (53.4%) | 74,100 placed (55.4%) | sign-off `size`, `placement` |
 | die area at most 27,607 um² (derivative) | 27,606 um² | 27,606 um² | 27,606 um² | sign-off `goals` |
 | clean layout, M1 to M7 signal | no router marker; DRC clean outside the stock rules; LVS pass | the same | the same | sign-off `routing`, `drc`, `lvs` |
-| clock pin slew at TT 60 ps | 40.3 ps | 40.1 ps | 39.4 ps | sign-off `clocks` |
-| hold buffers under 8% of cell area (derivative) | 7,175, 5.40% | 8,117 with the ECO's buffers and delay cells, 6.26% | 9,326, 6.62% | flow report; own `eco_hold` |
-| ECO: cells added or resized on at most 3% of instances | | 1,230 of 67,408 (942 added, 288 resized), 1.82% | no ECO revision | own `eco_changes`, sign-off `frozen` |
+| clock pin slew at TT 60 ps | 40.6 ps | 40.4 ps | 39.6 ps | sign-off `clocks` |
+| hold buffers under 8% of cell area (derivative) | 7,031, 5.30% | 8,016 with the ECO's buffers and delay cells, 6.18% | 9,356, 6.64% | flow report; own `eco_hold` |
+| ECO: cells added or resized on at most 3% of instances | | 1,272 of 67,193 (985 added, 287 resized), 1.89% | no ECO revision | own `eco_changes`, sign-off `frozen` |
 | ECO: clock tree, macros and flops unmoved; logic equivalent | | 0 of 12,469 changed; sign-off `frozen` and `equiv` pass | | own `eco_changes`, sign-off `frozen`, `equiv` |
 | coverage, mutants | 100% lines and branches; 28 of 30, 20 of 20 in control | the same RTL | the same | sign-off `coverage`, `mutants` |
 | gate-level simulation | synthesized and final netlists pass | final netlist passes | both pass | sign-off `gatesim` |
@@ -75,23 +76,24 @@ Release 1.2 (run S, commit `6dc8144`) was built and signed off before the
 constraints derated the macros' checks and timed `scan_en`; its figures
 and its build are in `runs/release_1_2.rst`.
 
-Own checks of run Y, each run by its `make signoff` on its own build, all
+Own checks of run Z, each run by its `make signoff` on its own build, all
 pass: on the base, scan shift on the final netlist, the four-state check,
 the gated macro clocks, the clock tree on sign-off's extraction (macro lead
-132.1 to 152.4 ps at SS and 78.9 to 92.4 ps at FF, tree slew 80.9 ps at SS)
+129.7 to 150.0 ps at SS and 76.9 to 91.0 ps at FF, tree slew 80.8 ps at SS)
 and the floorplan; on the production revision, the ECO's changed and fixed
-cells, its buffer share (6.26%), the floorplan and scan shift; on the
-derivative, scan shift, the clock tree (macro lead 84.2 to 125.7 ps at SS,
-52.8 to 81.7 ps at FF against the floor of 47, tree slew 80.0 ps at SS)
-and the floorplan; and the views of all three were written and read back.
-SLVT is 3.5%, 4.1% and 2.3% of cells, against 35%.
+cells, its buffer share (6.18%), the floorplan and scan shift; on the
+derivative, scan shift, the clock tree (macro lead 82.9 to 124.4 ps at SS,
+51.7 to 80.6 ps at FF against the floor of 47, tree slew 80.3 ps at SS) and the
+floorplan; and the views of all three were written and read back. SLVT is
+3.6%, 4.1% and 2.4% of cells, against 35%.
 
-The thinnest margins of run Y are the derivative's setup at SS (+3.0 ps
-*est.*, into the table macro's address), the production revision's setup
-at SS (+4.8 ps) and hold at FF (+3.0 ps), and the derivative's hold
-buffers (6.62% against 8%). The production ECO's second pass leaves its
-worst slew at 81.9 ps at SS, against the 88.0 ps asked, so no mending pass
-ran in run Y.
+The thinnest margins of run Z are the derivative's setup at SS (+1.5 ps
+*est.*, into the table macro's address), the production revision's hold
+at FF (+3.0 ps) and at SS (+3.0 ps *est.*), and the derivative's hold
+buffers (6.64% against 8%). The production ECO's second pass left three
+pins of one net over the routed target of 87.75 ps (90.30, 90.12 and
+89.98 ps at SS), and the first mending pass buffered that net; its worst
+slew is now 84.5 ps at SS, against the 88.0 ps asked.
 
 ## Status
 
@@ -154,31 +156,28 @@ Open:
   derivative: 2.51 ns through 53 cells, in run X), not through a balanced
   tree; with its 4,000 ps input budget the path keeps 3.0 ns or more of
   slack at SS, so it stands.
-- The setup margins at SS are thin (run Y: base +7.4 ps, production
-  +4.8 ps, derivative +3.0 ps *est.*), and builds of the same code do not
-  always repeat. Run Y, on another machine of the same kind, repeats run
-  X's base and production revision to the digit, but its derivative parts
-  from run X's by the tree stage (setup +3.0 against +1.5 ps *est.*;
-  `runs/release_1_4.rst`). A clean build of `90cefbc`, whose flow is
-  release 1.3's, on other machines left two pins of the production
-  revision over the limit at SS at sign-off (`_50821_/B` 90.3 ps,
-  `_49025_/A` 90.12 ps), pins that read 78.3 and 78.1 ps in run Y, so
-  that build's base or ECO parted from run Y's; it was not reproduced
-  here. The mending passes are the flow's answer to such a result, but no
-  build here has left a pin over the routed target, so they have run only
-  in the trial of `runs/release_1_4.rst` (A mending pass on run Y's
-  production database), with a target made tighter (77.4 ps) so that 340
-  nets were over it: it mended most of them, but touched 2.90% of the
-  instances and left seven pins over 90 ps (92.2 ps at worst) on a net
-  that it had routed again with a detour, which the second mending pass,
-  not run there, would have taken. A mending pass on a result with a few
-  nets over the target has not been run. Run X's base and an earlier build of the same base flow
-  part at global routing (+1.4 against +1.1 ps; `runs/release_1_3.rst`,
-  Flow lines). Where two such builds were compared (runs K and L, P and
-  R), the placement's mirroring step had flipped one or two cells
-  differently; why was not traced. Runs R and S, built at a fixed thread count, agreed in every
-  stage line and final DEF.
-- The base's hold buffers (7,175, 5.40% in runs X and Y) are not brought back to
+- The setup margins at SS are thin (run Z: base +11.2 ps *est.*, production
+  +10.3 ps *est.*, derivative +1.5 ps *est.*), and builds of the same code do not
+  always repeat. Run Z, on another machine of the same kind, parts from
+  runs X and Y in the base at global routing (+1.1 against +1.4 ps by the
+  flow), while its derivative repeats run X's at every stage and run Y's
+  derivative parts from both by the tree stage
+  (`runs/release_1_5.rst`). Where two such builds were compared (runs K
+  and L, P and R), the placement's mirroring step had flipped one or two
+  cells differently; why was not traced. Runs R and S, built at a fixed
+  thread count, agreed in every stage line and final DEF. So a build can
+  leave a result that another build of the same commit does not: run Z's
+  production ECO, after its second pass, left three pins of net `_12895_`
+  over the routed target at SS (`_50821_/B` 90.30 ps, `_49025_/A`
+  90.12 ps, `_49707_/A` 89.98 ps), the figures that a clean build of
+  `90cefbc` gave on other machines, where release 1.3's flow stopped there
+  and sign-off failed `electrical`. Run Z's first mending pass buffered
+  that net and left no pin over the target. A mending pass on many nets
+  at once has been tried only by hand (`runs/release_1_4.rst`, A mending
+  pass on run Y's production database: 340 nets mended, but 2.90% of the
+  instances touched and seven pins left over 90 ps on a net routed again
+  with a detour); the second mending pass has not run in any build.
+- The base's hold buffers (7,031, 5.30% in run Z; 7,175 in runs X and Y) are not brought back to
   run L's 5,551. About 880 to 990 come from the pass-through's stage-1 flops
   placed at their pins, outside the tree, and about 580 to 700 from the
   tree (`runs/hold_buffers.rst`); a macro lead 35 ps smaller saved 128 hold
@@ -187,7 +186,8 @@ Open:
   under 110 mW. The share is well under 8%.
 - The production ECO's first pass needed the fourth and last detailed-route
   attempt that the flow allows in runs X and Y (three DRT-1231 stops, each
-  at a flop's scan input); one more would have stopped the build.
+  at a flop's scan input), and the second in run Z (one stop); one more
+  stop in runs X and Y would have stopped the build.
 - The derivative's tree stage took 8,749 hold buffers in run P against
   7,570 in run O; run P against run Q is traced by endpoint in
   `runs/tall.rst`, run O against run P is not, as run O's database is gone.
@@ -255,11 +255,20 @@ Only the branch `main` is kept, so a release is named by its commit.
 
 | release | commit | build | what `signoff run ... --release` gave |
 | --- | --- | --- | --- |
+| 1.5 | `4fce2b5` | run Z | SIGNOFF PASS on all three configurations (29, 30 and 29 checks pass, the lock and record checks among them), run from the project folder on run Z's build |
 | 1.4 | `f332e5f` | run Y | SIGNOFF PASS on all three configurations (29, 30 and 29 checks pass, the lock and record checks among them), run from the project folder on run Y's build |
 | 1.3 | `f6fdc14` | run X | SIGNOFF PASS on all three configurations (29, 30 and 29 checks pass, the lock and record checks among them), run from the project folder on run X's build |
 | 1.2 | `6dc8144` | run S | SIGNOFF PASS on all three configurations (29, 30 and 29 checks pass, the lock and record checks among them), run from the project folder on run S's build |
 | 1.1 | `d105c0a` | run N | SIGNOFF PASS on both configurations (29 and 30 checks pass, the lock and record checks among them), run from the project folder on run N's build |
 | 1.0 | `ea94325` | run L | SIGNOFF PASS on both configurations (28 and 29 checks pass) |
+
+Release 1.5 is built by one `make signoff` of `4fce2b5` (run Z), on
+another machine of the same kind; `4fce2b5` changes only the README and
+`runs/` after `f332e5f`, so the design and flow are release 1.4's. Its
+record, `runs/signoff.csv`, was written by that build's sign-offs and is
+committed after it, with the README and run records that give its
+figures. It is the first build in which the production ECO's mending pass
+ran (`runs/release_1_5.rst`, Production ECO).
 
 Release 1.4 is built by one `make signoff` of `f332e5f` (run Y); its
 record, `runs/signoff.csv`, was written by that build's sign-offs and is
@@ -272,7 +281,7 @@ Against release 1.2 it changes the constraints (the macros' check derate,
 `scan_en` timed in the shift mode), the derivative's macro clock lead floor
 (47 ps at FF), the clean-up route (supply stacks cut back at an M6 marker),
 the production ECO (a second pass at a wire scale of 3) and the bench (the
-specification's new version). Releases 1.4, 1.3, 1.2, 1.1 and 1.0 stay buildable
+specification's new version). Releases 1.5, 1.4, 1.3, 1.2, 1.1 and 1.0 stay buildable
 from their commits.
 
 ## Layout of the repository
